@@ -1,0 +1,156 @@
+Currant-MSU design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later by reading the plan against the
+requirements. Each row gives a failing case that the review worked through,
+its severity, the fix now in the design, and the test or run that covers it.
+Bench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 16x16 blocks in Z-order at (32,0), (48,0), (32,16): block (32,16) waits
+       for the bottom row of (32,0) while its left column is resident. A DC sum
+       of the above line alone gives 95 where AV1 gives 80.
+     - serious
+     - While a block waits, every resident neighbor that the awaited writeback
+       does not cover is summed, and the forwarded pixels are added by position
+       on either edge.
+     - ``coding_order``, ``workload``
+   * - R2
+     - Block D waits for writeback 12, but its above row comes from writeback
+       11, which arrives after D's command. A read taken while D waits, or one
+       that wins over the write half of a read-modify-write, returns the old row.
+     - serious
+     - Neighbor reads start only once every older writeback is written, with no
+       read-modify-write pending on the words read.
+     - ``coding_order``
+   * - R3
+     - With the reset registered once, readies stay high for two edges after
+       ``rst_n`` falls, so beats are taken and lost, and a cut record can leave.
+     - serious
+     - Readies and ``res_valid`` are forced low while ``rst_n`` or its
+       registered copy is low, and partners restart at a packet boundary.
+     - ``reset``
+   * - R4
+     - After a reset the record of writeback 57 is lost and a re-sent block that
+       waits for 57 deadlocks.
+     - serious
+     - Writeback headers carry sequence numbers, compared modulo 256, and a
+       command sets the record after a reset.
+     - ``reset``, ``record``
+   * - R5
+     - Gate enable flops inside the units that they gate get no clock in idle,
+       so the unit never wakes.
+     - serious
+     - Enable flops run on the free-running clock beside their gate.
+     - ``idle``
+   * - R6
+     - Lambda 256, block A, lambda 512, block B: one register set gives A the
+       wrong costs, and holding the packet delays B.
+     - moderate
+     - Lambda and the rate table are bound to each block when its command is
+       taken, and a mask load waits for earlier blocks.
+     - ``reconfig``
+   * - R7
+     - Running the next block's smooth pass between a block's smooth and wedge
+       passes overwrites the neighbor registers.
+     - moderate
+     - No overlap of blocks, and the ranking latency fits in the gap.
+     - ``workload``, ``coding_order``
+   * - R8
+     - A 32x32 after an 8x8 waits 129 beats for its buffer half and misses 700
+       cycles.
+     - moderate
+     - Sustained is defined on a stream of one size, and the mixed case is
+       stated and measured separately.
+     - ``workload`` (figure ``cycles_mixed``)
+   * - R9
+     - The kit's fakeram models OR writes into the old word and drive unknown
+       when idle, so a mask reload of 30 over 32 reads 62.
+     - moderate
+     - The project's own overwrite models with a held output, under the kit's
+       pin names.
+     - ``reconfig``
+   * - R10
+     - A stage from one unit to another loses about 30 ps to the unshared part
+       of its clock below the unit gates.
+     - moderate
+     - The stage budget takes 30 ps more off stages that cross units.
+     - placed timing (runs table)
+   * - R11
+     - The core sized before the scan swap reads 55% after it, and about 1,200
+       macro inputs with 50 ps of hold need thousands of buffers.
+     - moderate
+     - The core sizing adds the scan growth, and the macro clock pins hang late
+       on the register tree.
+     - floorplan check, hold-buffer count after repair
+   * - R12
+     - The cell ceiling was read as 75,000 synthesized cells.
+     - none
+     - The ceiling is 1.5 times the ``cells`` setting of 100,000.
+     - none needed
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Reset in the middle of a wedge pass while the rank unit is asleep: its
+       gate stays closed, so its pass state survives the reset and the next
+       smooth result is ranked as a wedge pass.
+     - serious
+     - The registered reset is ORed into every architectural gate's enable
+       after the enable flop, so every gated control flop sees edges during a
+       reset of any length.
+     - ``reset``
+   * - S2
+     - A block that takes the neighbor registers after some beats of its awaited
+       writeback were accepted never sees those beats.
+     - serious
+     - The accepted beats of the writeback in progress are kept in a staging
+       register, from which the block copies what it needs.
+     - ``wb_sweep``
+   * - S3
+     - An 8x8 and a 32x32 candidate at (64,64) both wait for writeback n. The
+       8x8's writeback n+1 replaces row 63 and column 63 before the 32x32 reads
+       them.
+     - moderate
+     - The interface forbids a writeback that writes a neighbor of a block whose
+       result is outstanding, unless the block waits for it. The testbench
+       asserts the rule on its stimulus.
+     - assertion in every bench run
+   * - S4
+     - A one-cycle reset: in the cycle after ``rst_n`` rises the ready flops
+       still hold 1 while the logic resets, so a header is taken and lost.
+     - serious
+     - Readies and ``res_valid`` are forced low while either ``rst_n`` or its
+       registered copy is low.
+     - ``reset``
+   * - S5
+     - A set-record command for 4, queued behind mask loads, is decoded after
+       writeback 5 has completed and puts the record back, so the next block
+       waits for 5 forever.
+     - serious
+     - The set-record command takes effect only if no writeback has completed
+       since the reset.
+     - ``record``

@@ -1,0 +1,198 @@
+Currant-MSU plan
+================
+
+Currant-MSU searches the AV1 interintra modes of one luma inter candidate at a
+time. For each 8x8, 16x16 or 32x32 candidate it builds the DC, V, H and SMOOTH
+intra predictors from reconstructed neighbors, blends each with the
+candidate's 8-bit inter prediction, and ranks the blends by 4x4 Hadamard SATD
+plus lambda-weighted rate. A smooth pass scores the four modes at once, and
+four wedge passes then score the 16 wedges with the best mode, four at a time.
+Each of the SoC's two encoder cores carries one unit. The unit is hardened flat
+on ASAP7 at 1.0 GHz with eight SRAM macros, and the ports, packets and rules
+that you see from outside are in the Currant-MSU interface document.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - clock
+     - ``clk`` at 1.0 GHz, setup at SS 0.63 V 100 C, hold at SS and FF
+   * - uncertainty
+     - 30 ps setup, 10 ps hold, with 5% on-chip variation
+   * - modes
+     - ``func`` and ``shift`` (scan shift at 100 MHz), full scan in 8 chains
+   * - port budgets
+     - cmd 400 ps, src and inter 450 ps, wb 500 ps, res 400 ps, both directions
+   * - throughput at 8 lanes
+     - 32x32 at most 700 cycles, 16x16 at most 200 cycles, sustained
+   * - neighbor loop
+     - at most 8 cycles from the last writeback beat to the first blended pixel
+   * - Vt mix
+     - SLVT at most 28% of instances at every stage, RVT at least 35% after closure
+   * - idle power
+     - at most 15% of full-load standard-cell power, TT, workload activity
+   * - outline
+     - rectangle 1.5:1, wider than tall, 54% utilization
+   * - static IR drop
+     - 3% per rail
+   * - cells
+     - about 50,000 placed instances planned
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_decoder``
+     - ``msu_decoder``
+     - parses command packets, binds lambda and rates to each block, writes mask words
+   * - ``u_sequencer``
+     - ``msu_sequencer``
+     - starts a block when it is ready and walks its five passes tile by tile
+   * - ``u_src_buf``, ``u_inter_buf``
+     - ``msu_pixel_buffer``
+     - a ping-pong pair of 128x64 RAMs each, filled in raster order, read in tile order
+   * - ``u_neighbor``
+     - ``msu_neighbor``
+     - writeback decoder, above-line RAM, left column, neighbor registers, DC sum
+   * - ``u_predictor``
+     - ``msu_predictor``
+     - DC, V, H and SMOOTH for eight pixels a cycle, and the smooth-pass weights
+   * - ``u_masks``
+     - ``msu_masks``
+     - three 256x256 mask RAMs and their two read registers
+   * - ``u_lane0`` to ``u_lane3``
+     - ``msu_lane``
+     - blend, residual, Hadamard and SATD accumulator for one candidate
+   * - ``u_rank``
+     - ``msu_rank``
+     - cost, minimum with ties to the lower index, result queue
+
+Every input port lands in a two-entry skid buffer next to its pin, and every
+ready output comes from a flop of that buffer. The only combinational paths
+from port to port are from ``rst_n`` to the readies and ``res_valid``, which
+are forced low while ``rst_n`` or its registered copy is low.
+
+Pipeline and throughput
+-----------------------
+
+The lanes walk a block in tiles of eight columns by four rows, one row a cycle,
+so that each 4x4 Hadamard closes inside one tile. At ``LANES`` = 8 a pass takes
+128 cycles on a 32x32 block, 32 on a 16x16 and 8 on an 8x8, so the five passes
+take 640, 160 and 40 cycles. That leaves 60 and 40 cycles of the sustained
+limits for the ranking after the smooth pass and the switch between blocks.
+Blocks are not overlapped, because the neighbor registers hold one block, but
+the next block's neighbor read starts while the previous block drains through
+the lanes. At ``LANES`` = 4 the passes would take twice as long and the limits
+could not be met, so the unit is built with 8 lanes.
+
+A 32x32 block that follows an 8x8 block waits for its buffer half to fill
+(129 beats against the 8x8's few dozen cycles), so a mixed stream is slower
+than the sustained figure. The testbench reports it separately.
+
+Neighbor loop
+-------------
+
+A block that waits for a writeback reads every neighbor pixel that the
+writeback does not cover, and sums them for DC, while it waits. The awaited
+writeback's beats are kept in a staging register as they arrive, so that a
+block that becomes active in the middle of its writeback still sees every
+beat. When the last beat is taken its pixels are forwarded into the neighbor
+registers by position and added to the DC sum. The planned cycles after that
+beat are: port register (1), neighbor registers (2), DC sum (3), DC rounding
+and SMOOTH products (4), predictor register (5), lane input register (6) and
+blended pixel register (7). An assertion in the RTL checks the bound of 8.
+
+Clocks, reset and scan
+----------------------
+
+There is one clock and no asynchronous input. ``rst_n`` is registered once,
+and the registered copy resets control state only. Datapath flops have no
+reset.
+
+Architectural clock gates close the lane slices, the predictor, the neighbor
+reads, the mask reads, the rank unit and the configuration registers when they
+have no work. Each gate is an ICG cell behind ``msu_clock_gate``, with its
+test enable on ``scan_en``. The enable of each gate comes from a flop on the
+free-running clock beside the gate, so that the unit can wake, and the
+registered reset is ORed into the enable after that flop, so that a reset
+clears the control state of a unit that is asleep.
+
+Flops are mapped to DFFHQN cells and swapped to SDFH scan flops after the
+floorplan (DFFHQx4 has no scan twin, and SDFH has only QN, so the chains
+invert). The scan ports stand in the RTL with ``scan_out`` tied low. Eight
+chains are balanced to within one flop and stitched by placement.
+
+Vt plan
+-------
+
+Synthesis maps to RVT and LVT. SLVT is used only where repair needs it, at
+most 28% of instances after every stage. After closure, a recovery step swaps
+cells to RVT wherever every corner keeps its slack, until at least 35% of
+instances are RVT.
+
+Floorplan
+---------
+
+Data flows from west to east. The four pixel-buffer RAMs form a 2 x 2 group in
+the north-west corner with their pins facing east. The three mask RAMs stand in
+a row flush with the north edge, right of center, and the above-line RAM is
+flush with the south edge, west of center, beside the writeback pins. The
+packet decoder and the input skid buffers sit in the south-west near the west
+pins, the lane array fills the band below the mask row, and the rank unit and
+the result buffer sit at the east edge. All fakeram pins are on one edge on M4,
+so macros are placed R0 or MY only, and no macro faces another macro's pins.
+
+Every mask word feeds all 32 blend multipliers, and the mask RAMs cannot stand
+beside all of them, so the mask path has a register at the RAM pins and a
+second at the lane array. The macro clock pins are taken off the macro tree and
+hung on the register tree, so that the macros' 50 ps hold is met with few
+buffers.
+
+The core is sized from the synthesized netlist. Standard cells, taps and macros
+over the core area give 54%, as OpenROAD counts utilization, and the sizing
+adds each flop's growth to SDFH (0.073 um2), because the scan swap follows the
+floorplan. The macros total 11,230 um2 (three 33.25 x 84.0, one 16.72 x 84.0
+and four 16.72 x 21.6).
+
+Power grid
+----------
+
+Signals route on M2 to M7, and M8 and M9 belong to the chip's grid. The block's
+grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are its supply
+pins, where the chip's M8 lands. Macros get M5 and M6 straps joined to their M4
+supply pins. For IR analysis each 256x256 macro draws 6 mW, the 256x128 4 mW
+and each 128x64 2 mW.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - stage logic at SS
+     - 1,000 ps less 30 ps uncertainty, 5% derate, clock to output and setup;
+       about 30 ps more on a stage that crosses units, where launch and capture
+       clocks part above the unit gates
+   * - port paths
+     - a flop next to each pin, so 400 to 500 ps outside leaves over 400 ps inside
+   * - registers on port paths
+     - clock within 5% of the period or 30 ps of the mean arrival
+   * - placed timing
+     - worst slack no worse than -50 ps at SS with scan, gates, derates and uncertainty
+   * - cells
+     - 50,000 placed instances planned, up to 150,000 synthesized logic cells allowed
+   * - IR drop
+     - 3% per rail, about 21 mV at TT
+
+Figures that rest on the fakeram views, which are typical-only, are estimates.
