@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run of the flow on the full Currant-MSU RTL, from synthesis as far
+as the stage named. Setup slack is read at the slow corner (SS, 0.63 V, 100 C) and
+hold at the fast corner (FF), both with the scan flops in, the clock gates, 5% OCV,
+the 10% derate on the SRAMs and the uncertainty, on estimated wires and ideal clocks.
+Area is the placed standard-cell area including taps, without the 11,228 um2 of the
+macros. Figures that rest on the fakeram timing views are estimates, because the kit
+gives those macros a typical view only. Overflow and DRC count are blank until the
+design is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `01_first_placement <01_first_placement.rst>`_
+     - detailed placement
+     - -66.2
+     - -737.4
+     - +1.5
+     -
+     -
+     - 10,428
+   * - `02_placement_repair <02_placement_repair.rst>`_
+     - detailed placement
+     - +4.7
+     - 0.0
+     - +1.5
+     -
+     -
+     - 10,418
+
+Run a placement yourself with ``make place``. The timing summary is printed at
+the end and the paths are in ``build/flow/reports/3_4_timing.rpt``.
