@@ -1,0 +1,69 @@
+# Testbench runs in Poppy and Verilator
+
+BENCH_DIR ?= build/bench
+BENCH_TOP ?= currant_msu_tb
+BENCH_SEED ?= 1
+BENCH_PERIOD_NS ?= 1
+BENCH_TESTS ?= workload sizes coding_order wb_sweep reconfig extremes backpressure reset record idle
+BENCH_PLUSARGS ?=
+BENCH_THREADS ?= 4
+
+# The RTL instantiates the kit's clock-gate cell, whose model is read in place.
+BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_FILES := -f rtl/files.f -f rtl/models.f -v $(BENCH_CELLS) -f tb/bench.f
+BENCH_SOURCES := $(shell cat rtl/files.f rtl/models.f tb/bench.f 2>/dev/null | grep -v '^\s*[-+/]')
+
+VERILATOR ?= verilator
+POPPY ?= poppy
+
+# Judge one log: exit 0, BENCH PASS as the last line, no BENCH FAIL
+# Lines that start with "- " are the simulator's own report after $$finish and are skipped.
+# Usage: $(call bench_verdict,LOG,RC,TEST)
+define bench_verdict
+if [ $(2) -eq 0 ] && [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1); then \
+  passed=$$((passed + 1)); echo "PASS $(3) ($$seconds s)"; \
+else \
+  failed=$$((failed + 1)); echo "FAIL $(3) ($$seconds s): $$(grep -m 1 'BENCH FAIL' $(1) || tail -n 1 $(1))"; \
+fi
+endef
+
+.PHONY: bench bench-verilator
+
+# Run every case in Poppy
+bench: $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)/poppy
+	@passed=0; failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(BENCH_DIR)/poppy/$$test.log; \
+	  echo "poppy: $$test"; \
+	  start=$$(date +%s.%N); \
+	  $(POPPY) sim $(BENCH_FILES) --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads $(BENCH_THREADS) \
+	    --cache $(BENCH_DIR)/poppy/cache +test=$$test +seed=$(BENCH_SEED) $(BENCH_PLUSARGS) \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; rc=$$?; \
+	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	  $(call bench_verdict,$$log,$$rc,$$test); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Build the bench once in Verilator, as sign-off does
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)/verilator
+	@echo "verilator: building $(BENCH_TOP)"
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module $(BENCH_TOP) $(BENCH_FILES) -Mdir $(BENCH_DIR)/verilator -j $(BENCH_THREADS) \
+	  > $(BENCH_DIR)/verilator/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/verilator/build.log; exit 1; }
+
+# Run every case in Verilator
+bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+	@passed=0; failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(BENCH_DIR)/verilator/$$test.log; \
+	  echo "verilator: $$test"; \
+	  start=$$(date +%s.%N); \
+	  $< +test=$$test +seed=$(BENCH_SEED) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; rc=$$?; \
+	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	  $(call bench_verdict,$$log,$$rc,$$test); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
