@@ -418,11 +418,11 @@ high:
    * - Size
      - ``F`` (cycles)
    * - 8x8
-     - F8
+     - 57
    * - 16x16
-     - F16
+     - 177
    * - 32x32
-     - F32
+     - 657
 
 You can therefore measure the loop at the ports as the cycle of the first
 result beat, less the cycle of the writeback's last beat, less ``F``.
@@ -431,9 +431,11 @@ Configuration and masks between blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Lambda and rate packets are taken without waiting. A mask load header is taken
-at once, but its first data beat waits until every block whose command came
-before it has delivered its result record, so that no wedge pass reads a word
-while it changes. Commands behind the mask load wait for it.
+at once, but its words are written only once the result record of every block
+whose command came before it has been taken on ``res``, so that no wedge pass
+reads a word while it changes. Until then ``cmd`` takes at most two data beats
+of the load, which wait in its input stage. Commands behind the mask load wait
+for it.
 
 Reset
 -----

@@ -5,10 +5,9 @@ module currant_msu_tb;
   import currant_msu_tb_pkg::*;
 
   // Result latency after the first blended pixel, by size
-  // These stay 0 until the neighbor loop table of the interface is filled in.
-  localparam int F_8 = 0;
-  localparam int F_16 = 0;
-  localparam int F_32 = 0;
+  localparam int F_8 = 57;
+  localparam int F_16 = 177;
+  localparam int F_32 = 657;
 
   localparam longint WATCHDOG_CYCLES = 20000;
   localparam int IDLE_CYCLES = 2000;
@@ -270,11 +269,12 @@ module currant_msu_tb;
           endcase
         end else begin
           // Check that mask data waits for the earlier blocks' results
-          if (cmd_packet_type == TYPE_MASK && mask_first_data == 1) begin
-            if (results_started < mask_blocks_before)
-              fail($sformatf("mask data taken before the results of blocks %0d to %0d were offered",
-                             results_started, mask_blocks_before - 1));
-            mask_first_data = 0;
+          // The input stage may hold two data beats, so the third is the first that must wait.
+          if (cmd_packet_type == TYPE_MASK && mask_first_data > 0) begin
+            if (mask_first_data == 3 && results_done < mask_blocks_before)
+              fail($sformatf("third mask data beat taken before the results of blocks %0d to %0d were taken",
+                             results_done, mask_blocks_before - 1));
+            mask_first_data = (mask_first_data == 3) ? 0 : mask_first_data + 1;
           end
           cmd_left--;
         end
