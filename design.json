@@ -53,6 +53,7 @@
       "+test=extremes",
       "+test=backpressure",
       "+test=reset",
+      "+test=reset_pulse",
       "+test=record",
       "+test=idle"
     ]

@@ -122,7 +122,7 @@ Second review
      - The registered reset is ORed into every architectural gate's enable
        after the enable flop, so every gated control flop sees edges during a
        reset of any length.
-     - ``reset``
+     - ``reset``, four-state check with a one-edge reset from an unknown state
    * - S2
      - A block that takes the neighbor registers after some beats of its awaited
        writeback were accepted never sees those beats.
@@ -144,8 +144,12 @@ Second review
        still hold 1 while the logic resets, so a header is taken and lost.
      - serious
      - Readies and ``res_valid`` are forced low while either ``rst_n`` or its
-       registered copy is low.
-     - ``reset``
+       registered copy is low, and each input stage's ready flop also samples
+       the registered reset. The ``reset_pulse`` run found that, without the
+       second part, a one-cycle reset let the source port take a beat before
+       any command, because the ready flop sampled the buffer's credit from
+       before the reset.
+     - ``reset_pulse``, four-state check with a one-edge reset
    * - S5
      - A set-record command for 4, queued behind mask loads, is decoded after
        writeback 5 has completed and puts the record back, so the next block

@@ -196,7 +196,35 @@ def case_wb_sweep():
         # release the command after some beats of the awaited writeback
         case.block(16, 16, 0, have_above=released % 2 == 1, have_left=True,
                    wait=awaited, after_wb=before + released)
+
+    add_writeback_traffic(case)
     return case
+
+
+def add_writeback_traffic(case):
+    """Blocks that load their neighbors while unrelated writebacks arrive back to back."""
+    rng = case.rng
+
+    # write the above line of row 64 and the left column of rows 64 to 95
+    for k in range(12):
+        case.writeback(32 * k, 32, 32)
+    case.writeback(4064, 64, 32)
+
+    first_command = case.count("cmd")
+    x = 0
+    while x < 384:
+        size = rng.choice((8, 16))
+        x = -(-x // size) * size
+        case.block(size, x, 64, have_above=rng.random() < 0.9, have_left=rng.random() < 0.9)
+        x += size
+
+    # start with the first block command, away from every block's columns and rows
+    # Mostly 8x8, because their headers make the store read the word that their bottom row lands in.
+    for k in range(600):
+        size = rng.choice((8,) * 6 + (16, 32))
+        x = 2048 + size * rng.randrange(0, 1024 // size)
+        y = 32 + size * rng.randrange(0, 32 // size)
+        case.writeback(x, y, size, after_cmd=first_command + 1 if k == 0 else 0)
 
 
 def case_reconfig():

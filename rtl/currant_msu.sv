@@ -497,14 +497,14 @@ module currant_msu #(
   end
 
   // Check the loop and the lanes
-  assert property (@(posedge clk) disable iff (!rst_n_q) loop_age_q <= 4'd7)
+  assert property (@(posedge clk) disable iff ($sampled(rst_n_q) !== 1'b1) loop_age_q <= 4'd7)
     else $error("currant_msu: neighbor loop over 8 cycles");
 
-  assert property (@(posedge clk) disable iff (!rst_n_q)
+  assert property (@(posedge clk) disable iff ($sampled(rst_n_q) !== 1'b1)
     (lane_satd_valid == 4'b0000) || (lane_satd_valid == 4'b1111))
     else $error("currant_msu: lanes out of step");
 
-  assert property (@(posedge clk) disable iff (!rst_n_q)
+  assert property (@(posedge clk) disable iff ($sampled(rst_n_q) !== 1'b1)
     (lane_blend_valid == 4'b0000) || (lane_blend_valid == 4'b1111))
     else $error("currant_msu: lanes out of step");
 

@@ -158,11 +158,11 @@ module msu_masks #(
   assign rd_data = word_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(rd_valid && wr_valid))
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1) !(rd_valid && wr_valid))
     else $error("msu_masks: read and write in the same cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) !wr_valid || wr_addr <= 10'(LAST_WORD))
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1) !wr_valid || wr_addr <= 10'(LAST_WORD))
     else $error("msu_masks: write address %0d out of range", wr_addr);
-  assert property (@(posedge clk) disable iff (!rst_n) !rd_valid || rd_addr <= 10'(LAST_WORD))
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1) !rd_valid || rd_addr <= 10'(LAST_WORD))
     else $error("msu_masks: read address %0d out of range", rd_addr);
 
 endmodule

@@ -565,7 +565,7 @@ module msu_neighbor (
   assign dc_value = dc_value_q;
 
   // Check the RAM port
-  assert property (@(posedge clk) disable iff (!rst_n) !(ram_write && prefetch_q))
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1) !(ram_write && prefetch_q))
     else $error("msu_neighbor: prefetch collides with a drain write");
 
 endmodule

@@ -175,7 +175,7 @@ module msu_pixel_buffer (
   assign rd_data = read_data_q;
 
   // Check the halves
-  assert property (@(posedge clk) disable iff (!rst_n) !(write && rd_valid && rd_half == fill_half_q))
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1) !(write && rd_valid && rd_half == fill_half_q))
     else $error("msu_pixel_buffer: read and write on one half");
 
 endmodule

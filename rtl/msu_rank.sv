@@ -342,13 +342,13 @@ module msu_rank (
   assign busy            = start_q | (pending_q != 2'd0);
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) !push || pop || record_count_q != 2'd2)
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1) !push || pop || record_count_q != 2'd2)
     else $error("msu_rank: result queue overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !block_start || result_space)
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1) !block_start || result_space)
     else $error("msu_rank: block started without result space");
-  assert property (@(posedge clk) disable iff (!rst_n) !satd_valid || pending_q != 2'd0)
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1) !satd_valid || pending_q != 2'd0)
     else $error("msu_rank: SATD with no block started");
-  assert property (@(posedge clk) disable iff (!rst_n) !(start_q && wedge_launch))
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1) !(start_q && wedge_launch))
     else $error("msu_rank: block started while a wedge pass is still scored");
 
 endmodule

@@ -27,7 +27,9 @@ module msu_skid #(
 
   // Show ready while the skid entry is empty and the logic behind is out of reset
   // The ready flop registers the port reset itself, which keeps ready low in the first cycle
-  // after the release and leaves a single gate between the flop and the pin.
+  // after the release and leaves a single gate between the flop and the pin. It registers the
+  // logic's reset too: in the last cycle of that reset, allow still comes from the state before
+  // it, and a one-cycle reset would otherwise open the port for a packet with no command.
   assign in_ready  = ready_q & port_reset_n;
   assign take      = in_valid & in_ready;
   assign main_free = ~main_valid_q | out_ready;
@@ -57,7 +59,7 @@ module msu_skid #(
 
   always_ff @(posedge clk) begin
     skid_valid_q <= skid_valid_d;
-    ready_q      <= ~skid_valid_d & port_reset_n & allow;
+    ready_q      <= ~skid_valid_d & port_reset_n & rst_n & allow;
   end
 
   // Capture data

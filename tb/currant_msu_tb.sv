@@ -9,6 +9,11 @@ module currant_msu_tb;
   localparam int F_16 = 177;
   localparam int F_32 = 657;
 
+  // Sustained cycles a block and the neighbor loop, at most
+  localparam int MAX_CYCLES_32 = 700;
+  localparam int MAX_CYCLES_16 = 200;
+  localparam int MAX_LOOP_CYCLES = 8;
+
   localparam longint WATCHDOG_CYCLES = 20000;
   localparam int IDLE_CYCLES = 2000;
   localparam longint MAX_CYCLES = 1000000;
@@ -411,6 +416,7 @@ module currant_msu_tb;
     int  seg32, seg16, segmix, segdep, count;
     int  worst, loop, counted;
     longint wb_cycle;
+    real rate32, rate16;
 
     seg32 = read_info("workload", "seg32");
     seg16 = read_info("workload", "seg16");
@@ -419,10 +425,10 @@ module currant_msu_tb;
     count = read_info("workload", "blocks");
     if (count != blocks) fail($sformatf("workload sent %0d blocks, info.txt lists %0d", blocks, count));
 
-    $display("FIGURE cycles_32x32 %0.1f",
-             real'(block_result_cycle[seg16 - 1] - block_result_cycle[seg32]) / (seg16 - 1 - seg32));
-    $display("FIGURE cycles_16x16 %0.1f",
-             real'(block_result_cycle[segmix - 1] - block_result_cycle[seg16]) / (segmix - 1 - seg16));
+    rate32 = real'(block_result_cycle[seg16 - 1] - block_result_cycle[seg32]) / (seg16 - 1 - seg32);
+    rate16 = real'(block_result_cycle[segmix - 1] - block_result_cycle[seg16]) / (segmix - 1 - seg16);
+    $display("FIGURE cycles_32x32 %0.1f", rate32);
+    $display("FIGURE cycles_16x16 %0.1f", rate16);
     $display("FIGURE cycles_mixed %0.1f",
              real'(block_result_cycle[segdep - 1] - block_result_cycle[segmix]) / (segdep - 1 - segmix));
 
@@ -450,6 +456,11 @@ module currant_msu_tb;
     end
     if (counted == 0) fail("no dependent block of the workload qualifies for the neighbor loop");
     $display("FIGURE neighbor_loop_cycles %0d", worst);
+
+    // Check the sustained rates and the loop against their limits
+    if (rate32 > real'(MAX_CYCLES_32)) fail($sformatf("%0.1f cycles a 32x32 block, over %0d", rate32, MAX_CYCLES_32));
+    if (rate16 > real'(MAX_CYCLES_16)) fail($sformatf("%0.1f cycles a 16x16 block, over %0d", rate16, MAX_CYCLES_16));
+    if (worst > MAX_LOOP_CYCLES) fail($sformatf("neighbor loop of %0d cycles, over %0d", worst, MAX_LOOP_CYCLES));
   endtask
 
   // Choose the cycle of the mid-packet reset
@@ -510,6 +521,32 @@ module currant_msu_tb;
     finish_streams();
   endtask
 
+  // Cut reset_a with a one-cycle reset and offer reset_b at once
+  // The partners restart in the first cycle after the release, so that a port which
+  // shows ready too early takes a beat that the parsers reject.
+  task automatic run_reset_pulse();
+    logic [31:0] draw;
+    draw = next_random(next_random(seed + 32'h5eed));
+    start("reset_a");
+    wait_mid_packet(draw);
+
+    $display("cycle %0d: one-cycle reset, %0d records of reset_a matched", cycle, res_records);
+    rst_n = 1'b0;
+    drivers_on = 1'b0;
+    monitor_on = 1'b0;
+    restart = 1'b1;
+    load_case("reset_b");
+    @(negedge clk);
+    rst_n = 1'b1;
+    restart = 1'b0;
+    drivers_on = 1'b1;
+    monitor_on = 1'b1;
+    @(negedge clk);
+    if (cmd_sent + src_sent + inter_sent + wb_sent != 0)
+      fail("a beat was taken in the one-cycle reset or the cycle after it");
+    finish_streams();
+  endtask
+
   // Two blocks, an idle window, then two more blocks
   task automatic run_idle();
     int moved;
@@ -545,6 +582,7 @@ module currant_msu_tb;
 
     case (test_name)
       "reset": run_reset();
+      "reset_pulse": run_reset_pulse();
       "idle": run_idle();
       default: begin
         start(test_name);
