@@ -4,7 +4,7 @@ BENCH_DIR ?= build/bench
 BENCH_TOP ?= currant_msu_tb
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 1
-BENCH_TESTS ?= workload sizes coding_order wb_sweep reconfig extremes backpressure reset record idle
+BENCH_TESTS ?= workload sizes coding_order wb_sweep reconfig extremes backpressure reset reset_pulse record idle
 BENCH_PLUSARGS ?=
 BENCH_THREADS ?= 4
 
@@ -66,4 +66,28 @@ bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	  $(call bench_verdict,$$log,$$rc,$$test); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Four-state check of the control outputs after reset, in Poppy
+# Poppy starts every register and memory at X, so the check needs no option for it.
+XCHECK_DIR ?= build/xcheck
+XCHECK_TOP ?= currant_msu_xcheck_tb
+XCHECK_CASE ?= record
+XCHECK_RESET_EDGES ?= 1
+XCHECK_RTL ?= rtl/files.f
+XCHECK_FILES = -f $(XCHECK_RTL) -f rtl/models.f -v $(BENCH_CELLS) -f tb/xcheck.f
+
+.PHONY: xcheck
+
+xcheck: $(BENCH_SOURCES) tb/xcheck.f
+	@mkdir -p $(XCHECK_DIR)
+	@passed=0; failed=0; \
+	log=$(XCHECK_DIR)/xcheck.log; \
+	echo "poppy: four-state check on $(XCHECK_CASE) (reset edges: $(XCHECK_RESET_EDGES))"; \
+	start=$$(date +%s.%N); \
+	$(POPPY) sim $(XCHECK_FILES) --top $(XCHECK_TOP) --seed $(BENCH_SEED) --threads $(BENCH_THREADS) \
+	  --cache $(XCHECK_DIR)/cache +test=$(XCHECK_CASE) +reset_edges=$(XCHECK_RESET_EDGES) \
+	  +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; rc=$$?; \
+	seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	$(call bench_verdict,$$log,$$rc,xcheck); \
 	[ $$failed -eq 0 ]
