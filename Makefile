@@ -82,3 +82,17 @@ versions:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Continuous integration
+# Model tests, the sign-off command's function checks, the four-state check, the flow through
+# placement with its checks, the equivalence proof and the early sign-off of the placed layout.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+.PHONY: ci test
+test:
+	$(PYTHON) -m pytest -q tests
+
+ci: test xcheck ci-flow equiv check-floorplan
+	signoff run signoff/currant_msu.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
+	signoff run signoff/currant_msu.toml --early $(FLOW_DIR)/3_3_detail_place.def --out build/signoff_early
+	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_3_detail_place.def
+	@echo "ci: every step passed"
