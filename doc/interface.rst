@@ -455,5 +455,6 @@ Idle
 ----
 
 The unit is idle when no block, packet or result is in flight. Only the port
-input stages, the block sequencer and the clock-gate enable registers are
-clocked then.
+input stages, the block sequencer, the command decoder's state, the control
+registers of the pixel buffers and the neighbor unit, and the clock-gate enable
+registers are clocked then.

@@ -124,7 +124,14 @@ have no work. Each gate is an ICG cell behind ``msu_clock_gate``, with its
 test enable on ``scan_en``. The enable of each gate comes from a flop on the
 free-running clock beside the gate, so that the unit can wake, and the
 registered reset is ORed into the enable after that flop, so that a reset
-clears the control state of a unit that is asleep.
+clears the control state of a unit that is asleep. Registers that load only on
+one event have a gate of their own, enabled by that event: the writeback
+staging registers, left column store and merge half of the neighbor unit, the
+rank unit's block registers and each pixel buffer's output register. Their
+enables come straight from registers, because the load follows in the same
+cycle. In idle only the port input stages, the sequencer, the decoder's state,
+the control registers of the buffers and the neighbor unit, and the gate
+enables are clocked, about 760 of the 11,484 flops.
 
 Flops are mapped to DFFHQN cells and swapped to SDFH scan flops after the
 floorplan (DFFHQx4 has no scan twin, and SDFH has only QN, so the chains

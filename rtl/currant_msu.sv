@@ -240,6 +240,7 @@ module currant_msu #(
   msu_pixel_buffer u_src_buf (
     .clk            (clk),
     .rst_n          (rst_n_q),
+    .scan_en        (scan_en),
     .in_valid       (src_beat_valid),
     .in_ready       (src_beat_ready),
     .in_data        (src_beat),
@@ -259,6 +260,7 @@ module currant_msu #(
   msu_pixel_buffer u_inter_buf (
     .clk            (clk),
     .rst_n          (rst_n_q),
+    .scan_en        (scan_en),
     .in_valid       (inter_beat_valid),
     .in_ready       (inter_beat_ready),
     .in_data        (inter_beat),

@@ -94,8 +94,27 @@ module msu_neighbor (
     end
   end
 
+  // Gate the writeback clock
+  // The staging registers, the left column store and the merge half change only while a
+  // writeback beat waits or a packet is in progress, so they stop in idle. The enable comes
+  // straight from registers, because a write follows in the same cycle.
+  logic wb_gate_enable;
+  logic wclk;
+  read_kind_t read_kind_q;
+  logic       prefetch_q;
+
+  assign wb_gate_enable = wb_valid | (wb_state_q != WB_HEADER) | prefetch_q | (read_kind_q == READ_PREFETCH)
+                        | ~rst_n;
+
+  msu_clock_gate u_gate_wb (
+    .clk        (clk),
+    .enable     (wb_gate_enable),
+    .test_enable(scan_en),
+    .gated_clk  (wclk)
+  );
+
   // Stage the header and every beat until the packet completes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge wclk) begin
     if (header_pop) begin
       wb_seq_q  <= wb_data[7:0];
       wb_x_q    <= wb_data[19:11];
@@ -162,7 +181,7 @@ module msu_neighbor (
   // Write the left column, row groups of eight modulo 64
   logic [7:0][63:0] left_column_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge wclk) begin
     for (int group = 0; group < 8; group++) begin
       logic [1:0] beat;
       beat = 2'(group) & wb_last_beat;
@@ -173,7 +192,6 @@ module msu_neighbor (
   end
 
   // Prefetch the other half of the word that an 8x8 bottom row lands in
-  logic       prefetch_q;
   logic [63:0] merge_half_q;
 
   always_ff @(posedge clk) begin
@@ -291,7 +309,6 @@ module msu_neighbor (
   logic [7:0]   ram_addr;
   logic [127:0] ram_wdata;
   logic [127:0] ram_rdata;
-  read_kind_t   read_kind_q;
 
   assign write_first       = complete & (wb_size_q != 2'd0);
   assign ram_write         = write_first | drain_busy_q;
@@ -350,7 +367,7 @@ module msu_neighbor (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge wclk) begin
     if (read_kind_q == READ_PREFETCH) begin
       merge_half_q <= wb_x_q[3] ? ram_rdata[63:0] : ram_rdata[127:64];
     end

@@ -3,6 +3,7 @@
 module msu_pixel_buffer (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            in_valid,
   output logic            in_ready,
   input  logic [63:0]     in_data,
@@ -167,6 +168,20 @@ module msu_pixel_buffer (
     if (rd_valid) begin
       read_half_q <= rd_half;
     end
+  end
+
+  // Gate the output register
+  // It loads only in the cycle after a read, so it stops between blocks.
+  logic rclk;
+
+  msu_clock_gate u_gate_read (
+    .clk        (clk),
+    .enable     (read_valid_q | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (rclk)
+  );
+
+  always_ff @(posedge rclk) begin
     if (read_valid_q) begin
       read_data_q <= ram_rdata[read_half_q];
     end

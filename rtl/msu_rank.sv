@@ -51,7 +51,18 @@ module msu_rank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the block registers
+  // They load only as a block starts, a cycle before the unit's own gate opens.
+  logic bclk;
+
+  msu_clock_gate u_gate_block (
+    .clk        (clk),
+    .enable     (block_start | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (bclk)
+  );
+
+  always_ff @(posedge bclk) begin
     if (block_start) begin
       block_tag_q  <= tag;
       block_size_q <= size;
