@@ -3,6 +3,7 @@
 include flow/config.mk
 include tools/tools.mk
 -include tools/sim.mk
+include scripts/checks.mk
 
 FLOW_DIR ?= build/flow
 export RESULTS_DIR = $(abspath $(FLOW_DIR))
@@ -95,4 +96,5 @@ ci: test xcheck ci-flow equiv check-floorplan
 	signoff run signoff/currant_msu.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
 	signoff run signoff/currant_msu.toml --early $(FLOW_DIR)/3_3_detail_place.def --out build/signoff_early
 	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_3_detail_place.def
+	$(MAKE) scan-shift CHECK_STAGE=3_3_detail_place SCAN_DIR=build/ci_scan_shift
 	@echo "ci: every step passed"

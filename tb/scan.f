@@ -1,0 +1,1 @@
+tb/currant_msu_scan_tb.sv
