@@ -91,3 +91,8 @@ xcheck: $(BENCH_SOURCES) tb/xcheck.f
 	seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	$(call bench_verdict,$$log,$$rc,xcheck); \
 	[ $$failed -eq 0 ]
+
+# Gate-level runs of the scan and power checks
+# The kit's cell models run from X without their specify blocks. The scripts fill in the
+# fields in braces.
+netlist_sim_command = $(POPPY) sim -nospecify --threads {threads} --cache {work}/cache -f {files} --top {top} {plusargs}
