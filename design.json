@@ -55,7 +55,8 @@
       "+test=reset",
       "+test=reset_pulse",
       "+test=record",
-      "+test=idle"
+      "+test=idle",
+      "+test=reset_gates"
     ]
   },
   "spec": "doc/interface.rst",

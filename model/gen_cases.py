@@ -198,7 +198,23 @@ def case_wb_sweep():
                    wait=awaited, after_wb=before + released)
 
     add_writeback_traffic(case)
+    add_handover_sweep(case)
     return case
+
+
+# Delays of the awaited writeback's last beat after the second command
+# With the present RTL the writeback then completes in each cycle from 11 before to 8 after the
+# one in which the first block leaves the neighbor registers.
+HANDOVER_DELAYS = range(48, 68)
+
+
+def add_handover_sweep(case):
+    """Pairs of 8x8 blocks, the second waiting for a writeback that covers both of its edges."""
+    for number, delay in enumerate(HANDOVER_DELAYS):
+        x = 1024 + 64 * number
+        case.block(8, x + 16, 96, have_above=False, have_left=False, after_res=len(case.blocks))
+        case.block(8, x + 8, 72, wait=case.next_writeback)
+        case.writeback(x, 0, 16, last_after_cmd=case.count("cmd"), last_delay=delay)
 
 
 def add_writeback_traffic(case):
@@ -279,7 +295,36 @@ def case_reconfig():
     case.load_masks(640 + 8, second_pass)
     after = case.block(8, 8, 64, source=source, inter=inter)
     require(recorded(case, before) != recorded(case, after), "reconfig: halved masks change nothing")
+
+    add_rate_sweep(case)
     return case
+
+
+def add_rate_sweep(case):
+    """Flat blocks whose costs are their rates alone, each bound to a table that another rate wins."""
+    rng = case.rng
+    value = rng.randrange(256)
+    case.set_lambda(256)
+    for size, x in ((8, 512), (16, 544), (32, 576)):
+        case.writeback_edges(x, 128, size, True, True, value=value)
+
+        # let every mode and wedge win with a value and then its complement, so that every
+        # bit of every rate is seen at 0 and at 1
+        # The 32x32 blocks take one round only, to keep the run short.
+        winners = [rng.randrange(64, 4032) for _ in range(av1.WEDGE_TYPES)]
+        rounds = [winners, [winner ^ 0xFFF for winner in winners]]
+        for round_values in rounds[:1] if size == 32 else rounds:
+            for wedge, wedge_rate in enumerate(round_values):
+                mode = wedge % 4
+                mode_rate = round_values[(wedge + 5) % len(round_values)]
+                rates = [rng.randrange(mode_rate + 1, 4096) for _ in range(4)]
+                rates += [rng.randrange(wedge_rate + 1, 4096) for _ in range(av1.WEDGE_TYPES)]
+                rates[mode] = mode_rate
+                rates[4 + wedge] = wedge_rate
+                case.set_rates(size, rates)
+                index = case.block(size, x, 128, source=flat(size, value), inter=flat(size, value))
+                require(recorded(case, index) == (mode, wedge, mode_rate, wedge_rate),
+                        "reconfig: a flat block is not decided by its rates")
 
 
 def case_extremes():
@@ -404,6 +449,11 @@ def case_record():
     case.load_av1_masks((8,))
     configure(case, (8,))
 
+    # set the record before any writeback, which starts a block that waits for it at once
+    # The block reads no neighbors, and the writeback behind it waits for its result.
+    case.set_record(4)
+    case.block(8, 64, 0, have_above=False, have_left=False, wait=-1)
+
     # writeback 5 completes before the set, which must then be dropped
     first = case.writeback(0, 0, 8)
     case.set_record(4)
@@ -427,11 +477,15 @@ def case_record():
 
 
 def case_idle():
-    case = Case("idle", seed=1111, first_seq=0)
+    case = Case("idle", seed=1111, first_seq=200)
     start(case, (8, 16), waits=False)
-    case.writeback(0, 32, 32)
+
+    # wait for a writeback with the record empty, and no set record packet
+    # Sequence number 200 is reached from a record of 0 or of 255, so a record that is not empty
+    # after the reset lets the block read its above row before the writeback.
+    case.block(16, 16, 64, have_left=False, wait=case.next_writeback)
+    case.writeback(0, 32, 32, last_after_cmd=case.count("cmd"), last_delay=300)
     case.writeback(48, 64, 16)
-    case.block(16, 16, 64, have_left=False)
     case.block(16, 0, 64, have_left=False)
 
     # hold every port until both results are out, then for 2,000 cycles
@@ -441,9 +495,20 @@ def case_idle():
     return case
 
 
+def case_reset_gates():
+    case = Case("reset_gates", seed=1212, first_seq=30)
+    start(case, (32,), waits=False)
+    case.writeback_edges(64, 64, 32, True, True)
+    case.block(32, 64, 64)
+    case.writeback_edges(128, 64, 32, True, False)
+    case.block(32, 128, 64, have_left=False)
+    return case
+
+
 CASES = (
     case_workload, case_sizes, case_coding_order, case_wb_sweep, case_reconfig,
     case_extremes, case_backpressure, case_reset_a, case_reset_b, case_record, case_idle,
+    case_reset_gates,
 )
 
 

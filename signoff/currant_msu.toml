@@ -60,3 +60,12 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Idle clock-gate check
+# The specification's idle rule is about which clocks run, which the ports cannot show. This
+# bench binds a monitor to every clock-gate cell and fails on a gated edge while the unit must
+# be idle, in the idle window and after each one-cycle reset of reset_gates.
+[[extra_bench]]
+top = "currant_msu_tb"
+files = ["tb/currant_msu_tb_pkg.sv", "tb/msu_stream_driver.sv", "tb/msu_result_monitor.sv", "tb/msu_port_checker.sv", "tb/msu_gate_monitor.sv", "tb/currant_msu_tb.sv"]
+plusargs = ["+test=idle +watch_gates", "+test=reset_gates +watch_gates"]

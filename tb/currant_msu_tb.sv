@@ -16,6 +16,7 @@ module currant_msu_tb;
 
   localparam longint WATCHDOG_CYCLES = 20000;
   localparam int IDLE_CYCLES = 2000;
+  localparam int QUIET_CYCLES = 16;
   localparam longint MAX_CYCLES = 1000000;
 
   // Run options
@@ -559,14 +560,63 @@ module currant_msu_tb;
     if (res_valid === 1'b1) fail("res_valid is high at the start of the idle window");
     moved = cmd_sent + src_sent + inter_sent + wb_sent;
     $display("FIGURE idle_start_ns %0.1f", $realtime);
+    watch_gates(1'b1);
     repeat (IDLE_CYCLES) begin
       @(negedge clk);
       if (res_valid !== 1'b0) fail($sformatf("res_valid is %b in the idle window", res_valid));
     end
+    watch_gates(1'b0);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     if (cmd_sent + src_sent + inter_sent + wb_sent != moved) fail("a beat was taken in the idle window");
     last_transfer = cycle;
     idle_phase = 2;
+    finish_streams();
+  endtask
+
+  // Hold the gated clocks to the idle rule, or release them
+  // With +watch_gates the run fails unless the clock-gate monitors are bound.
+  task automatic watch_gates(input bit on);
+    if (on && $test$plusargs("watch_gates") && gate_monitors == 0)
+      fail("+watch_gates is set, but no clock-gate monitor is bound");
+    if (on) $display("cycle %0d: unit idle, %0d clock gates watched", cycle, gate_monitors);
+    gates_quiet = on;
+  endtask
+
+  // Cut a wedge pass with one-cycle resets and check that the gates close after each
+  // A first full run of the case times its first record. Each later run is cut at a cycle
+  // halfway through the block's passes, one cycle later each time, so that the four cuts
+  // fall on every row of a tile.
+  task automatic run_reset_gates();
+    longint released, offset;
+    start("reset_gates");
+    released = cycle;
+    finish_streams();
+    offset = block_result_cycle[0] - released - F_32 / 2;
+    $display("cycle %0d: first record %0d cycles after the release, cuts from %0d",
+             cycle, block_result_cycle[0] - released, offset);
+
+    for (int cut = 0; cut < 4; cut++) begin
+      start("reset_gates");
+      released = cycle;
+      while (cycle < released + offset + cut) @(negedge clk);
+      $display("cycle %0d: one-cycle reset with %0d records taken", cycle, res_records);
+      rst_n = 1'b0;
+      drivers_on = 1'b0;
+      monitor_on = 1'b0;
+      restart = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      restart = 1'b0;
+
+      // Let the reset edge pass, then hold the unit idle
+      @(negedge clk);
+      watch_gates(1'b1);
+      repeat (QUIET_CYCLES) @(negedge clk);
+      watch_gates(1'b0);
+    end
+
+    // Run the case once more after the cuts
+    start("reset_gates");
     finish_streams();
   endtask
 
@@ -584,6 +634,7 @@ module currant_msu_tb;
       "reset": run_reset();
       "reset_pulse": run_reset_pulse();
       "idle": run_idle();
+      "reset_gates": run_reset_gates();
       default: begin
         start(test_name);
         finish_streams();

@@ -14,6 +14,10 @@ package currant_msu_tb_pkg;
   localparam int CASE_DEPTH = 16384;
   localparam int MAX_BLOCKS = 1024;
 
+  // Set while the unit must be idle, so that no gated clock may tick
+  bit gates_quiet = 1'b0;
+  int gate_monitors = 0;
+
   // Report a failure and stop
   function automatic void fail(input string why);
     $display("BENCH FAIL: %s", why);

@@ -2,6 +2,7 @@
 
 import filecmp
 import os
+import subprocess
 import sys
 
 import pytest
@@ -330,7 +331,7 @@ def test_encoder_rule_violation_is_refused():
 # Generated cases
 
 CASE_NAMES = ["backpressure", "coding_order", "extremes", "idle", "reconfig", "record",
-              "reset_a", "reset_b", "sizes", "wb_sweep", "workload"]
+              "reset_a", "reset_b", "reset_gates", "sizes", "wb_sweep", "workload"]
 
 
 def test_cases_regenerate_byte_for_byte(tmp_path):
@@ -342,3 +343,27 @@ def test_cases_regenerate_byte_for_byte(tmp_path):
         match, mismatch, errors = filecmp.cmpfiles(tmp_path / name, os.path.join(CASES_DIR, name),
                                                    files, shallow=False)
         assert not mismatch and not errors, (name, mismatch, errors)
+
+
+# Bench checks on bad inputs
+
+def test_bench_fails_on_a_clock_gate_held_open(tmp_path):
+    root = os.path.dirname(os.path.dirname(CASES_DIR))
+    bad_gate = os.path.join(CASES_DIR, "gate_open", "msu_clock_gate.sv")
+    with open(os.path.join(root, "rtl", "files.f")) as handle:
+        files = [line.strip() for line in handle if line.strip()]
+    assert "rtl/msu_clock_gate.sv" in files
+    file_list = tmp_path / "files.f"
+    file_list.write_text("\n".join(bad_gate if name == "rtl/msu_clock_gate.sv" else name
+                                    for name in files) + "\n")
+
+    print("running the idle and reset_gates bench runs with every clock gate held open")
+    result = subprocess.run(["make", "--no-print-directory", "bench", f"BENCH_RTL={file_list}",
+                             f"BENCH_DIR={tmp_path / 'bench'}", "BENCH_TESTS=idle reset_gates"],
+                            cwd=root, capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "0 passed, 2 failed" in result.stdout
+    for run in ("idle", "reset_gates"):
+        assert f"FAIL {run}" in result.stdout
+        assert "gated clock ticks while the unit is idle" in result.stdout.split(f"FAIL {run}")[1].splitlines()[0]
