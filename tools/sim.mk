@@ -4,14 +4,16 @@ BENCH_DIR ?= build/bench
 BENCH_TOP ?= currant_msu_tb
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 1
-BENCH_TESTS ?= workload sizes coding_order wb_sweep reconfig extremes backpressure reset reset_pulse record idle
+BENCH_TESTS ?= workload sizes coding_order wb_sweep reconfig extremes backpressure reset reset_pulse record idle reset_gates
 BENCH_PLUSARGS ?=
 BENCH_THREADS ?= 4
 
 # The RTL instantiates the kit's clock-gate cell, whose model is read in place.
+# tb/bench.f binds a monitor into that cell, and +watch_gates makes a run fail without it.
 BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_FILES := -f rtl/files.f -f rtl/models.f -v $(BENCH_CELLS) -f tb/bench.f
-BENCH_SOURCES := $(shell cat rtl/files.f rtl/models.f tb/bench.f 2>/dev/null | grep -v '^\s*[-+/]')
+BENCH_RTL ?= rtl/files.f
+BENCH_FILES := -f $(BENCH_RTL) -f rtl/models.f -v $(BENCH_CELLS) -f tb/bench.f
+BENCH_SOURCES := $(shell cat $(BENCH_RTL) rtl/models.f tb/bench.f 2>/dev/null | grep -v '^\s*[-+/]')
 
 VERILATOR ?= verilator
 POPPY ?= poppy
@@ -38,7 +40,7 @@ bench: $(BENCH_SOURCES)
 	  echo "poppy: $$test"; \
 	  start=$$(date +%s.%N); \
 	  $(POPPY) sim $(BENCH_FILES) --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads $(BENCH_THREADS) \
-	    --cache $(BENCH_DIR)/poppy/cache +test=$$test +seed=$(BENCH_SEED) $(BENCH_PLUSARGS) \
+	    --cache $(BENCH_DIR)/poppy/cache +test=$$test +seed=$(BENCH_SEED) +watch_gates $(BENCH_PLUSARGS) \
 	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; rc=$$?; \
 	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	  $(call bench_verdict,$$log,$$rc,$$test); \
@@ -61,7 +63,7 @@ bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	  log=$(BENCH_DIR)/verilator/$$test.log; \
 	  echo "verilator: $$test"; \
 	  start=$$(date +%s.%N); \
-	  $< +test=$$test +seed=$(BENCH_SEED) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; rc=$$?; \
+	  $< +test=$$test +seed=$(BENCH_SEED) +watch_gates $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; rc=$$?; \
 	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	  $(call bench_verdict,$$log,$$rc,$$test); \
 	done; \
