@@ -55,7 +55,7 @@ First review
        so the unit never wakes.
      - serious
      - Enable flops run on the free-running clock beside their gate.
-     - ``idle``
+     - ``idle``, with the gate monitor of the extra bench
    * - R6
      - Lambda 256, block A, lambda 512, block B: one register set gives A the
        wrong costs, and holding the packet delays B.
@@ -122,7 +122,9 @@ Second review
      - The registered reset is ORed into every architectural gate's enable
        after the enable flop, so every gated control flop sees edges during a
        reset of any length.
-     - ``reset``, four-state check with a one-edge reset from an unknown state
+     - ``reset``, ``reset_gates`` (one-cycle resets in a wedge pass, then the
+       gate monitor while the unit must be asleep), four-state check with a
+       one-edge reset from an unknown state
    * - S2
      - A block that takes the neighbor registers after some beats of its awaited
        writeback were accepted never sees those beats.
