@@ -87,7 +87,7 @@ clean-flow:
 # Continuous integration
 # Model tests, the sign-off command's function checks, the four-state check, the flow through
 # placement with its checks, the equivalence proof and the early sign-off of the placed layout.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci test
 test:
 	$(PYTHON) -m pytest -q tests
