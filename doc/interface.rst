@@ -64,6 +64,11 @@ beat, with the lowest-numbered pixel in bits 7:0.
      - 8
      - scan chain outputs, tied low in the RTL
 
+The scan chains are inserted in the layout. In the RTL ``scan_out`` is tied
+low, and in the layout each bit carries the last flop of its chain, so in
+function mode its value follows the unit's state and has no meaning. Nothing
+outside should use it then.
+
 The RTL has one parameter, ``LANES``, the number of pixels that each blend
 lane takes in a cycle. Only 8 is built and tested.
 
