@@ -44,6 +44,9 @@ module currant_msu_tb;
   logic [63:0] wb_data;
   logic        res_valid, res_ready;
   logic [63:0] res_data;
+
+  // Leave scan_out unchecked in function mode. The layout drives it from the last flop
+  // of each chain, so its value follows the unit's state.
   logic [7:0]  scan_out;
 
   // Stream control
@@ -120,8 +123,7 @@ module currant_msu_tb;
     .src_valid (src_valid), .src_ready (src_ready), .src_data (src_data),
     .inter_valid (inter_valid), .inter_ready (inter_ready), .inter_data (inter_data),
     .wb_valid (wb_valid), .wb_ready (wb_ready), .wb_data (wb_data),
-    .res_valid (res_valid), .res_ready (res_ready), .res_data (res_data),
-    .scan_out (scan_out)
+    .res_valid (res_valid), .res_ready (res_ready), .res_data (res_data)
   );
 
   // Clock

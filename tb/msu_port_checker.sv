@@ -21,8 +21,7 @@ module msu_port_checker
   input logic [63:0] wb_data,
   input logic        res_valid,
   input logic        res_ready,
-  input logic [63:0] res_data,
-  input logic [7:0]  scan_out
+  input logic [63:0] res_data
 );
 
   logic        previous_rst_n = 1'b0;
@@ -75,9 +74,6 @@ module msu_port_checker
             fail($sformatf("%s dropped or changed a beat before it was taken: %h, now valid %b data %h",
                            names[port], previous_data[port], valids[port], datas[port]));
       end
-
-      if (scan_out !== 8'h00)
-        fail($sformatf("scan_out is %h in function mode", scan_out));
     end
   end
 
