@@ -12,7 +12,7 @@ LOG_DIR = $(FLOW_DIR)/logs
 PYTHON ?= python3
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan global-place place ci-flow check-floorplan vt-mix layout-picture clean-flow versions
+.PHONY: synth floorplan global-place place cts route eco vt-recovery final gds clock-report clock-check signoff ci-flow check-floorplan vt-mix layout-picture clean-flow versions
 
 # Stage keys
 # A stage runs again only when the hash of its inputs changes: the content of its own files,
@@ -60,6 +60,75 @@ place: global-place
 	$(call run_stage,3_4_timing,flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) $(flow_common),3_3_detail_place,$(call sta_command,flow/timing.tcl),reports/3_4_timing.rpt)
 	@cat $(REPORTS_DIR)/3_4_timing_summary.txt
 
+# Clock tree and repair
+cts: place
+	$(call run_stage,4_1_cts,flow/cts.tcl flow/checks.tcl $(FLOW_SDC) $(flow_common),3_3_detail_place,$(call pnr_command,flow/cts.tcl),4_1_cts.odb)
+	$(call run_stage,4_2_cts_repair,flow/cts_repair.tcl flow/checks.tcl $(FLOW_SDC) $(flow_common),4_1_cts,$(call pnr_command,flow/cts_repair.tcl),4_2_cts_repair.odb)
+	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/4_1_cts.v $(FLOW_DIR)/4_2_cts_repair.v
+
+# Global and detailed route
+route: cts
+	$(call run_stage,5_1_global_route,flow/global_route.tcl flow/checks.tcl $(FLOW_SDC) $(flow_common),4_2_cts_repair,$(call pnr_command,flow/global_route.tcl),5_1_global_route.odb)
+	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/5_1_global_route.v
+	$(call run_stage,5_2_route,flow/detail_route.tcl flow/checks.tcl $(FLOW_SDC) $(flow_common),5_1_global_route,$(call pnr_command,flow/detail_route.tcl),5_2_route.odb)
+	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/5_2_route.v
+
+# Timing ECO on the routed layout
+eco: route
+	$(call run_stage,5_3_eco,flow/eco.tcl flow/checks.tcl $(FLOW_SDC) $(flow_common),5_2_route,$(call pnr_command,flow/eco.tcl),5_3_eco.odb)
+	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/5_3_eco.v
+
+# Vt recovery, timed at TT as well
+vt-recovery: eco
+	$(call run_stage,5_4_vt_recovery,flow/vt_recovery.tcl $(FLOW_SDC) $(flow_common),5_3_eco,TIMING_CORNERS='ss ff tt' $(call pnr_command,flow/vt_recovery.tcl),5_4_vt_recovery.odb)
+	@cat $(REPORTS_DIR)/5_4_vt_recovery.txt
+	$(PYTHON) scripts/vt_mix.py --rvt-floor $(RVT_FLOOR) $(FLOW_DIR)/5_4_vt_recovery.v
+
+# Final layout and its timing in each mode
+final: vt-recovery
+	$(call run_stage,6_final,flow/final.tcl flow/checks.tcl $(flow_common),5_4_vt_recovery,$(call pnr_command,flow/final.tcl),6_final.def)
+	$(call run_stage,6_report_func,flow/final_report.tcl $(FUNC_SDC) $(flow_common),6_final,MODE=func $(final_report_command),reports/6_report_func.rpt)
+	$(call run_stage,6_report_shift,flow/final_report.tcl $(SHIFT_SDC) $(flow_common),6_final,MODE=shift $(final_report_command),reports/6_report_shift.rpt)
+	@cat $(REPORTS_DIR)/6_report_func_summary.txt $(REPORTS_DIR)/6_report_shift_summary.txt
+	$(PYTHON) scripts/vt_mix.py --rvt-floor $(RVT_FLOOR) $(FLOW_DIR)/6_final.v
+
+final_report_command = TIMING_CORNERS='ss ff tt' $(call pnr_command,flow/final_report.tcl)
+
+# GDS merge
+gds: final
+	$(call run_stage,6_gds,flow/merge_gds.py $(settings),6_final,$(merge_gds_command),6_final.gds)
+
+merge_gds_command = $(PYTHON_EXE) flow/merge_gds.py --def $(FLOW_DIR)/6_final.def --tech $(KLAYOUT_TECH) \
+    --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) --gds $(SC_GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+    --out $(FLOW_DIR)/6_final.gds
+
+# Clock tree report at every corner
+CLOCK_STAGE ?= 6_final
+clock-report: final
+	@for corner in ss ff tt; do \
+	    CLOCK_STAGE=$(CLOCK_STAGE) TIMING_CORNERS=$$corner $(call pnr_command,scripts/clock_tree.tcl) \
+	        > $(LOG_DIR)/clock_tree_$$corner.log 2>&1 || { grep 'clock_tree:' $(LOG_DIR)/clock_tree_$$corner.log; exit 1; }; \
+	    grep 'clock_tree:' $(LOG_DIR)/clock_tree_$$corner.log; \
+	done
+
+# Clock tree check of a single DEF at the slow corner
+CLOCK_SDC ?= $(FUNC_SDC)
+clock-check:
+	@mkdir -p $(REPORTS_DIR)
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) TIMING_CORNERS=ss $(call pnr_command,scripts/clock_tree.tcl)
+
+# Sign-off
+# Every stage is rebuilt as its inputs require, the project's own checks run first, and the
+# sign-off log goes to a file, so that the target can run in the background.
+SIGNOFF_ARGS ?=
+signoff: gds clock-report scan-shift idle-power xcheck
+	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/6_final.v
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/6_final.def --config flow/config.mk \
+	    --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
+	@echo "signoff: running, log in $(LOG_DIR)/signoff.log"
+	@signoff run signoff/currant_msu.toml $(SIGNOFF_ARGS) < /dev/null > $(LOG_DIR)/signoff.log 2>&1; status=$$?; \
+	    tail -n 1 $(LOG_DIR)/signoff.log; exit $$status
+
 # Continuous integration part
 ci-flow: global-place
 	@echo "ci-flow: synthesis through global placement passed its checks"
@@ -69,11 +138,11 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/3_3_detail_place.def --config flow/config.mk \
 	    --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
 
-vt-mix: place
-	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_3_detail_place.def
+vt-mix: final
+	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_3_detail_place.def $(FLOW_DIR)/6_final.def
 
 # Layout picture
-layout-picture: place
+layout-picture: final
 	PICTURE=$(abspath $(FLOW_DIR))/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 	pngquant 32 --speed 1 --force --output doc/layout.png $(FLOW_DIR)/layout.png
 	@echo "layout-picture: wrote doc/layout.png ($$(stat -c %s doc/layout.png) bytes)"

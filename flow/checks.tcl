@@ -91,3 +91,11 @@ proc check_endpoints {} {
     }
     puts "check: every endpoint is constrained"
 }
+
+# Count the markers of a router report
+proc count_markers {report} {
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}

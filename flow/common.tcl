@@ -5,13 +5,13 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 # Read corners
-# The macros have one typical view, which serves both corners.
-define_corners ss ff
-foreach lib [concat $::env(SS_LIB_FILES) $::env(MACRO_LIB_FILES)] {
-    read_liberty -corner ss $lib
-}
-foreach lib [concat $::env(FF_LIB_FILES) $::env(MACRO_LIB_FILES)] {
-    read_liberty -corner ff $lib
+# The macros have one typical view, which serves every corner.
+set corners $::env(TIMING_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [concat $::env([string toupper $corner]_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # Load the previous stage
@@ -45,9 +45,48 @@ proc read_constraints {sdc} {
 }
 
 # Set wire parasitics
+# Clock wires are estimated on the layer that the router gives the tree, not at the kit's
+# clock default, which is nearly three times as resistive.
 proc set_wire_parasitics {} {
     source $::env(SET_RC_TCL)
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Extract the routed wires
+# The extractor keeps its result in the database, so the timer gets it through a SPEF file,
+# read once for each corner.
+proc extract_wires {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::results/$name.spef
+    write_spef $spef
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Read constraints behind the tree
+# The port budgets then count from the mean clock arrival at the registers, by reference pins.
+# Read them before the wires' parasitics, because a load set later is not timed until the
+# parasitics are read again.
+proc read_tree_constraints {sdc} {
+    set ::clock_tree_built 1
+    read_constraints $sdc
+}
+
+# Write the timing summary
+proc write_timing_summary {name} {
+    set lines {}
+    foreach corner $::corners {
+        lappend lines [format "%s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    set summary [open $::reports/${name}_summary.txt w]
+    puts $summary [join $lines "\n"]
+    close $summary
+    puts "timing: [join $lines "\ntiming: "]"
 }
 
 # Write a checkpoint

@@ -16,12 +16,19 @@ export TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
 export SC_LEF_FILES = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEF_FILES = $(LEF_DIR)/fakeram7_256x256.lef $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_128x64.lef
 export MACRO_LIB_FILES = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_128x64.lib
+export SC_GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The kit has no layout for the fakeram macros, so they stay empty cells in the GDS.
+export GDS_ALLOW_EMPTY = ^fakeram
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 corner_libs = $(foreach vt,$(2),$(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export SS_LIB_FILES = $(call corner_libs,SS,RVT LVT SLVT)
 export FF_LIB_FILES = $(call corner_libs,FF,RVT LVT SLVT)
+export TT_LIB_FILES = $(call corner_libs,TT,RVT LVT SLVT)
+export TIMING_CORNERS = ss ff
 
 # Synthesis
 # SLVT stays out of synthesis so that repair alone decides where it goes.
@@ -61,3 +68,34 @@ export PLACE_DENSITY = 0.62
 export PLACE_DONT_USE = $(DONT_USE_CELLS) *_SL
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+export CLOCK_WIRE_LAYER = M5
+export MIN_CLOCK_LAYER = M4
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 50
+export MACRO_CLOCK_LEAD = 40
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export MACRO_CLOCK_TRIES = 12
+export CLOCK_SKEW_LIMIT = 60
+export CLOCK_SLEW_LIMIT = 60
+
+# Repair behind the tree
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# Route
+# Each Vt needs fill of its own, so that a gap is filled with the implant of the cells beside it.
+export FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export DETAILED_ROUTE_ITERATIONS = 64
+
+# Vt recovery
+export VT_RECOVERY_SLACK = 20
+# Sign-off's extraction read the worst setup path 5 ps worse than the flow's, so the swaps stop
+# 20 ps short of zero.
+export VT_RECOVERY_FLOOR = 20
+export VT_RECOVERY_BATCH = 2000
+export RVT_FLOOR = 35

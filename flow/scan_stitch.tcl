@@ -103,6 +103,10 @@ foreach band $bands {
     incr chain
 }
 
+# Buffer the ports
+# Every port but the clock gets a buffer of its own, so that no port meets logic directly.
+buffer_ports
+
 # Repair slew, load and fanout
 # The scan enable reaches every flop and gets its buffer tree here.
 estimate_parasitics -placement

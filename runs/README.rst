@@ -4,11 +4,14 @@ Runs
 Each row is one run of the flow on the full Currant-MSU RTL, from synthesis as far
 as the stage named. Setup slack is read at the slow corner (SS, 0.63 V, 100 C) and
 hold at the fast corner (FF), both with the scan flops in, the clock gates, 5% OCV,
-the 10% derate on the SRAMs and the uncertainty, on estimated wires and ideal clocks.
+the 10% derate on the SRAMs and the uncertainty. Placed runs are timed on estimated
+wires and ideal clocks. Routed runs show sign-off's figures in function mode, on its own
+extraction with propagated clocks, and the flow's own figures are in each run's record.
 Area is the placed standard-cell area including taps, without the 11,228 um2 of the
 macros. Figures that rest on the fakeram timing views are estimates, because the kit
 gives those macros a typical view only. Overflow and DRC count are blank until the
-design is routed.
+design is routed. Overflow counts tracks over the full capacity of a gcell edge, and
+DRC counts the router checker's markers on the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +40,30 @@ design is routed.
      -
      -
      - 10,418
+   * - `03_first_route <03_first_route.rst>`_
+     - GDS
+     - +4.9
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - 10,695
+   * - `04_full_signoff <04_full_signoff.rst>`_
+     - GDS, full sign-off
+     - +21.9
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 10,687
+   * - `05_scan_out_gates <05_scan_out_gates.rst>`_
+     - GDS, sign-off of layout and timing
+     - +20.1
+     - 0.0
+     - +8.2
+     - 0
+     - 0
+     - 10,746
 
 Run a placement yourself with ``make place``. The timing summary is printed at
 the end and the paths are in ``build/flow/reports/3_4_timing.rpt``.

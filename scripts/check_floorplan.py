@@ -24,6 +24,7 @@ PIN_SIDES = [
 ]
 MIDDLE_PINS = {"clk", "rst_n"}
 LAYER_NUMBER = re.compile(r"^M(\d+)$")
+FILL = re.compile(r"^(FILLER|DECAP)")
 
 
 def read_settings(path):
@@ -170,6 +171,8 @@ def check_outline(check, layout, sizes, settings):
     used = 0.0
     missing = set()
     for cell, place in layout.components.values():
+        if FILL.match(cell):
+            continue
         if cell not in sizes:
             missing.add(cell)
             continue

@@ -54,6 +54,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("files", nargs="+", help="gate netlists (.v) or placed layouts (.def)")
     parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT, help="largest SLVT share in percent")
+    parser.add_argument("--rvt-floor", type=float, default=0.0, help="smallest RVT share in percent")
     args = parser.parse_args()
 
     failed = False
@@ -72,6 +73,9 @@ def main():
             print("vt_mix: left out " + ", ".join(f"{number} {kind}" for kind, number in sorted(skipped.items())))
         if shares["SLVT"] > args.slvt_limit:
             print(f"vt_mix: FAIL {path}: SLVT {shares['SLVT']:.1f}% is over {args.slvt_limit:.0f}%")
+            failed = True
+        if shares["RVT"] < args.rvt_floor:
+            print(f"vt_mix: FAIL {path}: RVT {shares['RVT']:.1f}% is under {args.rvt_floor:.0f}%")
             failed = True
     print("vt_mix: FAIL" if failed else "vt_mix: PASS")
     return 1 if failed else 0

@@ -38,6 +38,52 @@ reason = "the scan flops are swapped in and stitched after the floorplan; the RT
 
 [power]
 workload = "test=workload"
+# Feed points where the chip's M8 lands on the block's M7 straps. The chip grid is taken as one
+# VDD and one VSS stripe on M8 every 40 um, 20 um apart, so four VDD rows (y = 20, 60, 100 and
+# 140 um) and four VSS rows (y = 40, 80, 120 and 160 um) cross each of the 23 straps of their net
+# (x = 3.832 um + n * 10.8 um for VDD, 3.160 um + n * 10.8 um for VSS).
+sources.VDD = [
+    ["M7", 3.832, 20.0], ["M7", 14.632, 20.0], ["M7", 25.432, 20.0], ["M7", 36.232, 20.0], ["M7", 47.032, 20.0],
+    ["M7", 57.832, 20.0], ["M7", 68.632, 20.0], ["M7", 79.432, 20.0], ["M7", 90.232, 20.0], ["M7", 101.032, 20.0],
+    ["M7", 111.832, 20.0], ["M7", 122.632, 20.0], ["M7", 133.432, 20.0], ["M7", 144.232, 20.0], ["M7", 155.032, 20.0],
+    ["M7", 165.832, 20.0], ["M7", 176.632, 20.0], ["M7", 187.432, 20.0], ["M7", 198.232, 20.0], ["M7", 209.032, 20.0],
+    ["M7", 219.832, 20.0], ["M7", 230.632, 20.0], ["M7", 241.432, 20.0], ["M7", 3.832, 60.0], ["M7", 14.632, 60.0],
+    ["M7", 25.432, 60.0], ["M7", 36.232, 60.0], ["M7", 47.032, 60.0], ["M7", 57.832, 60.0], ["M7", 68.632, 60.0],
+    ["M7", 79.432, 60.0], ["M7", 90.232, 60.0], ["M7", 101.032, 60.0], ["M7", 111.832, 60.0], ["M7", 122.632, 60.0],
+    ["M7", 133.432, 60.0], ["M7", 144.232, 60.0], ["M7", 155.032, 60.0], ["M7", 165.832, 60.0], ["M7", 176.632, 60.0],
+    ["M7", 187.432, 60.0], ["M7", 198.232, 60.0], ["M7", 209.032, 60.0], ["M7", 219.832, 60.0], ["M7", 230.632, 60.0],
+    ["M7", 241.432, 60.0], ["M7", 3.832, 100.0], ["M7", 14.632, 100.0], ["M7", 25.432, 100.0], ["M7", 36.232, 100.0],
+    ["M7", 47.032, 100.0], ["M7", 57.832, 100.0], ["M7", 68.632, 100.0], ["M7", 79.432, 100.0], ["M7", 90.232, 100.0],
+    ["M7", 101.032, 100.0], ["M7", 111.832, 100.0], ["M7", 122.632, 100.0], ["M7", 133.432, 100.0], ["M7", 144.232, 100.0],
+    ["M7", 155.032, 100.0], ["M7", 165.832, 100.0], ["M7", 176.632, 100.0], ["M7", 187.432, 100.0], ["M7", 198.232, 100.0],
+    ["M7", 209.032, 100.0], ["M7", 219.832, 100.0], ["M7", 230.632, 100.0], ["M7", 241.432, 100.0], ["M7", 3.832, 140.0],
+    ["M7", 14.632, 140.0], ["M7", 25.432, 140.0], ["M7", 36.232, 140.0], ["M7", 47.032, 140.0], ["M7", 57.832, 140.0],
+    ["M7", 68.632, 140.0], ["M7", 79.432, 140.0], ["M7", 90.232, 140.0], ["M7", 101.032, 140.0], ["M7", 111.832, 140.0],
+    ["M7", 122.632, 140.0], ["M7", 133.432, 140.0], ["M7", 144.232, 140.0], ["M7", 155.032, 140.0], ["M7", 165.832, 140.0],
+    ["M7", 176.632, 140.0], ["M7", 187.432, 140.0], ["M7", 198.232, 140.0], ["M7", 209.032, 140.0], ["M7", 219.832, 140.0],
+    ["M7", 230.632, 140.0], ["M7", 241.432, 140.0],
+]
+sources.VSS = [
+    ["M7", 3.160, 40.0], ["M7", 13.960, 40.0], ["M7", 24.760, 40.0], ["M7", 35.560, 40.0], ["M7", 46.360, 40.0],
+    ["M7", 57.160, 40.0], ["M7", 67.960, 40.0], ["M7", 78.760, 40.0], ["M7", 89.560, 40.0], ["M7", 100.360, 40.0],
+    ["M7", 111.160, 40.0], ["M7", 121.960, 40.0], ["M7", 132.760, 40.0], ["M7", 143.560, 40.0], ["M7", 154.360, 40.0],
+    ["M7", 165.160, 40.0], ["M7", 175.960, 40.0], ["M7", 186.760, 40.0], ["M7", 197.560, 40.0], ["M7", 208.360, 40.0],
+    ["M7", 219.160, 40.0], ["M7", 229.960, 40.0], ["M7", 240.760, 40.0], ["M7", 3.160, 80.0], ["M7", 13.960, 80.0],
+    ["M7", 24.760, 80.0], ["M7", 35.560, 80.0], ["M7", 46.360, 80.0], ["M7", 57.160, 80.0], ["M7", 67.960, 80.0],
+    ["M7", 78.760, 80.0], ["M7", 89.560, 80.0], ["M7", 100.360, 80.0], ["M7", 111.160, 80.0], ["M7", 121.960, 80.0],
+    ["M7", 132.760, 80.0], ["M7", 143.560, 80.0], ["M7", 154.360, 80.0], ["M7", 165.160, 80.0], ["M7", 175.960, 80.0],
+    ["M7", 186.760, 80.0], ["M7", 197.560, 80.0], ["M7", 208.360, 80.0], ["M7", 219.160, 80.0], ["M7", 229.960, 80.0],
+    ["M7", 240.760, 80.0], ["M7", 3.160, 120.0], ["M7", 13.960, 120.0], ["M7", 24.760, 120.0], ["M7", 35.560, 120.0],
+    ["M7", 46.360, 120.0], ["M7", 57.160, 120.0], ["M7", 67.960, 120.0], ["M7", 78.760, 120.0], ["M7", 89.560, 120.0],
+    ["M7", 100.360, 120.0], ["M7", 111.160, 120.0], ["M7", 121.960, 120.0], ["M7", 132.760, 120.0], ["M7", 143.560, 120.0],
+    ["M7", 154.360, 120.0], ["M7", 165.160, 120.0], ["M7", 175.960, 120.0], ["M7", 186.760, 120.0], ["M7", 197.560, 120.0],
+    ["M7", 208.360, 120.0], ["M7", 219.160, 120.0], ["M7", 229.960, 120.0], ["M7", 240.760, 120.0], ["M7", 3.160, 160.0],
+    ["M7", 13.960, 160.0], ["M7", 24.760, 160.0], ["M7", 35.560, 160.0], ["M7", 46.360, 160.0], ["M7", 57.160, 160.0],
+    ["M7", 67.960, 160.0], ["M7", 78.760, 160.0], ["M7", 89.560, 160.0], ["M7", 100.360, 160.0], ["M7", 111.160, 160.0],
+    ["M7", 121.960, 160.0], ["M7", 132.760, 160.0], ["M7", 143.560, 160.0], ["M7", 154.360, 160.0], ["M7", 165.160, 160.0],
+    ["M7", 175.960, 160.0], ["M7", 186.760, 160.0], ["M7", 197.560, 160.0], ["M7", 208.360, 160.0], ["M7", 219.160, 160.0],
+    ["M7", 229.960, 160.0], ["M7", 240.760, 160.0],
+]
 
 # Budgets of the ports that the specification leaves to the project
 [[timing.port]]
@@ -69,3 +115,10 @@ output_ns = [0.0, 2.0]
 top = "currant_msu_tb"
 files = ["tb/currant_msu_tb_pkg.sv", "tb/msu_stream_driver.sv", "tb/msu_result_monitor.sv", "tb/msu_port_checker.sv", "tb/msu_gate_monitor.sv", "tb/currant_msu_tb.sv"]
 plusargs = ["+test=idle +watch_gates", "+test=reset_gates +watch_gates"]
+
+# Die area at RTL freeze
+# The core holds the synthesized cells, their growth to scan flops, the taps and the macros at
+# 54% utilization in a 1.5:1 outline, and the die adds the 2.16 um margin on each side.
+[[goal]]
+figure = "die_area_um2"
+max = 41225

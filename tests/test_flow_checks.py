@@ -38,3 +38,23 @@ def test_vt_mix_rejects_slvt_heavy_netlist():
     assert result.returncode == 1
     assert "SLVT 3 (60.0%)" in result.stdout
     assert "vt_mix: FAIL" in result.stdout
+
+
+def test_vt_mix_rejects_rvt_light_netlist():
+    result = run("scripts/vt_mix.py", "--rvt-floor", "35", CASES / "vt_mix" / "rvt_light.v")
+    assert result.returncode == 1
+    assert "RVT 25.0% is under 35%" in result.stdout
+    assert "SLVT 0 (0.0%)" in result.stdout
+
+
+def test_clock_tree_check_rejects_skewed_tree():
+    case = CASES / "clock_tree"
+    words = ["make", "-s", "clock-check", "FLOW_DIR=build/tests/clock_tree",
+             f"CLOCK_DEF={case / 'skewed.def'}", f"CLOCK_SDC={case / 'skewed.sdc'}"]
+    print("running", " ".join(words))
+    result = subprocess.run(words, capture_output=True, text=True, cwd=ROOT)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "clock_tree: registers      2 pins" in result.stdout
+    assert "clock_tree: FAIL register skew" in result.stdout
+    assert "is over 60.0 ps" in result.stdout
