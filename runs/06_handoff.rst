@@ -39,11 +39,16 @@ Results
    * - Standard-cell leakage at TT, before and after recovery
      - 25.47 uW, 15.30 uW
    * - Power at TT on the workload
-     - POWER_MW
+     - 78.0 mW, of which 52.6 mW in the RAMs and 1.05 mW leakage
    * - Static IR drop, VDD / VSS
-     - IR_DROP
+     - 2.72% (19.0 mV) / 1.74% (12.1 mV), limit 3%
 
-POWER_NOTE
+Gatesim passed all 24 runs of the final netlist, and the power and IR checks ran on the 19 us
+workload. The drop was computed with the feed points of ``[power] sources`` in the sign-off
+configuration, where the chip's M8 is taken to cross the block's M7 straps every 40 um (92 points
+a net). The worst VDD point is at the north-west pixel RAM ``u_src_buf.u_ram0`` (0.681 V), 13 to
+23 um north of the last VDD feed row at y = 140 um, so the margin to the limit rests on where the
+chip's stripes fall.
 
 Not checked
 -----------

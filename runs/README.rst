@@ -64,6 +64,14 @@ DRC counts the router checker's markers on the final layout.
      - 0
      - 0
      - 10,746
+   * - `06_handoff <06_handoff.rst>`_
+     - GDS, sign-off as run 04 with gatesim, power and IR
+     - +21.9
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 10,687
 
 Run a placement yourself with ``make place``. The timing summary is printed at
 the end and the paths are in ``build/flow/reports/3_4_timing.rpt``.
