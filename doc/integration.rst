@@ -17,6 +17,12 @@ decision. ``scan_en`` and ``scan_in`` are on the west edge.
 
 The block routes its signals on M2 to M7. M8 and M9 are left to the chip's
 power grid, which lands on the block's M7 supply straps (``VDD`` and ``VSS``).
+The M7 straps run north to south, 10.8 um apart for each net. The static drop
+of 2.72% on ``VDD`` (limit 3%) was computed with the chip's M8 crossing them
+every 40 um, a ``VDD`` stripe at y = 20, 60, 100 and 140 um and a ``VSS``
+stripe 20 um above each. The worst point is at the north-west pixel RAMs, above
+the last ``VDD`` row, so a grid that feeds the block less often, or leaves the
+north edge further from a ``VDD`` stripe, needs the drop computed again.
 
 Clock and reset
 ---------------
