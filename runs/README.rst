@@ -72,6 +72,17 @@ DRC counts the router checker's markers on the final layout.
      - 0
      - 0
      - 10,687
+   * - `07_release <07_release.rst>`_
+     - GDS from a clean checkout, SIGNOFF PASS
+     - +21.9
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 10,687
+
+``signoff.csv`` holds the main figures of run 07, written by the sign-off command with
+``--record`` (``make signoff SIGNOFF_ARGS=--record``). Later runs are compared with it.
 
 Run a placement yourself with ``make place``. The timing summary is printed at
 the end and the paths are in ``build/flow/reports/3_4_timing.rpt``.
