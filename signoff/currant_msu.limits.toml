@@ -98,3 +98,8 @@ max = 200
 [[goal]]
 figure = "bench_neighbor_loop_cycles"
 max = 8
+
+# Outline at 54% utilization, 1.5:1, sized on the frozen RTL's netlist
+[[goal]]
+figure = "die_area_um2"
+max = 41225

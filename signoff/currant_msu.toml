@@ -2,10 +2,13 @@
 include = "signoff/currant_msu.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 # Modes
 [[mode]]
@@ -115,10 +118,3 @@ output_ns = [0.0, 2.0]
 top = "currant_msu_tb"
 files = ["tb/currant_msu_tb_pkg.sv", "tb/msu_stream_driver.sv", "tb/msu_result_monitor.sv", "tb/msu_port_checker.sv", "tb/msu_gate_monitor.sv", "tb/currant_msu_tb.sv"]
 plusargs = ["+test=idle +watch_gates", "+test=reset_gates +watch_gates"]
-
-# Die area at RTL freeze
-# The core holds the synthesized cells, their growth to scan flops, the taps and the macros at
-# 54% utilization in a 1.5:1 outline, and the die adds the 2.16 um margin on each side.
-[[goal]]
-figure = "die_area_um2"
-max = 41225
