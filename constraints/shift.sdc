@@ -5,10 +5,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# Scan shift on
-# Hold scan_en high, because this mode only shifts the chains and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -34,6 +30,13 @@ set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan enable
+# Leave scan_en free and time it like the chain ends, because the tester raises it before the first
+# shift edge and drops it before the capture edge. Its tree to every SE pin and clock-gate test
+# enable is then checked for setup and hold against the shift clock at every corner.
+set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Stream interfaces
 # Keep the functional ports at the same fifth of the period, so that no path is left untimed while shifting.
