@@ -60,9 +60,14 @@ place: global-place
 	$(call run_stage,3_4_timing,flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) $(flow_common),3_3_detail_place,$(call sta_command,flow/timing.tcl),reports/3_4_timing.rpt)
 	@cat $(REPORTS_DIR)/3_4_timing_summary.txt
 
+# Spare cells
+.PHONY: spares
+spares: place
+	$(call run_stage,3_5_spares,flow/spares.tcl flow/checks.tcl $(flow_common),3_3_detail_place,$(call pnr_command,flow/spares.tcl),3_5_spares.odb)
+
 # Clock tree and repair
-cts: place
-	$(call run_stage,4_1_cts,flow/cts.tcl flow/checks.tcl $(FLOW_SDC) $(flow_common),3_3_detail_place,$(call pnr_command,flow/cts.tcl),4_1_cts.odb)
+cts: spares
+	$(call run_stage,4_1_cts,flow/cts.tcl flow/checks.tcl $(FLOW_SDC) $(flow_common),3_5_spares,$(call pnr_command,flow/cts.tcl),4_1_cts.odb)
 	$(call run_stage,4_2_cts_repair,flow/cts_repair.tcl flow/checks.tcl $(FLOW_SDC) $(flow_common),4_1_cts,$(call pnr_command,flow/cts_repair.tcl),4_2_cts_repair.odb)
 	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/4_1_cts.v $(FLOW_DIR)/4_2_cts_repair.v
 

@@ -69,6 +69,20 @@ export PLACE_DONT_USE = $(DONT_USE_CELLS) *_SL
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Spare cells
+# The netlist is mostly inverters, AND-OR gates, full adders with their XORs, and one flop in six
+# (DFFHQNx1 before the scan swap), so each cluster holds the simple gates that rebuild such logic,
+# an AO22 with an inverter as the 2:1 mux that the kit lacks, and one DFFHQNx1, which stays out of
+# the scan chains. A 12 by 8 grid leaves about 60 clusters clear of the RAMs, 1.5% of the cells.
+export SPARE_COLUMNS = 12
+export SPARE_ROWS = 8
+export SPARE_CLUSTER_ROWS = 3
+export SPARE_CLEARANCE = 2.0
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_MIX = INVx1_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 \
+    AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 \
+    AO22x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1 XNOR2x2_ASAP7_75t_R 1 DFFHQNx1_ASAP7_75t_R 1
+
 # Clock tree
 export CLOCK_WIRE_LAYER = M5
 export MIN_CLOCK_LAYER = M4

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
-load_stage 3_3_detail_place
+load_stage 3_5_spares
 read_constraints $::env(FLOW_SDC)
 set_wire_parasitics
 estimate_parasitics -placement

@@ -12,10 +12,12 @@ CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 NETLIST_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
 DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+# Spare cells are counted apart, so that they do not pad the RVT share, and must all stay RVT.
+SPARE_PREFIX = "spare_"
 
 
-def cell_names(path):
-    """Yield the cell name of every instance in a Verilog netlist or a DEF."""
+def instances(path):
+    """Yield the instance and cell names of every instance in a Verilog netlist or a DEF."""
     with open(path) as handle:
         if path.endswith(".def"):
             inside = False
@@ -27,27 +29,33 @@ def cell_names(path):
                 elif inside:
                     match = DEF_COMPONENT.match(line)
                     if match:
-                        yield match.group(2)
+                        yield match.group(1), match.group(2)
         else:
             for line in handle:
                 match = NETLIST_INSTANCE.match(line)
                 if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                    yield match.group(1)
+                    yield match.group(2).lstrip("\\"), match.group(1)
 
 
 def count(path):
-    """Count logic instances by flavour. Macros and physical-only cells are left out."""
+    """Count logic instances by flavour, and spare cells apart. Macros and physical-only cells are left out."""
     flavours = Counter()
+    spares = Counter()
+    off_rvt = []
     skipped = Counter()
-    for name in cell_names(path):
+    for instance, name in instances(path):
         match = CELL.search(name)
         if not match:
             skipped["macro or other"] += 1
         elif PHYSICAL.match(name):
             skipped["tap, fill or decap"] += 1
+        elif instance.startswith(SPARE_PREFIX):
+            spares[FLAVOURS[match.group(1)]] += 1
+            if match.group(1) != "R":
+                off_rvt.append(instance)
         else:
             flavours[FLAVOURS[match.group(1)]] += 1
-    return flavours, skipped
+    return flavours, spares, off_rvt, skipped
 
 
 def main():
@@ -60,7 +68,7 @@ def main():
     failed = False
     for path in args.files:
         print(f"vt_mix: reading {path}")
-        flavours, skipped = count(path)
+        flavours, spares, off_rvt, skipped = count(path)
         total = sum(flavours.values())
         if total == 0:
             print(f"vt_mix: {path}: no standard cells found")
@@ -69,6 +77,12 @@ def main():
         shares = {name: 100.0 * flavours[name] / total for name in ("RVT", "LVT", "SLVT")}
         print(f"vt_mix: {path}: {total} cells, RVT {flavours['RVT']} ({shares['RVT']:.1f}%), "
               f"LVT {flavours['LVT']} ({shares['LVT']:.1f}%), SLVT {flavours['SLVT']} ({shares['SLVT']:.1f}%)")
+        if spares:
+            print(f"vt_mix: {path}: {sum(spares.values())} spare cells apart, RVT {spares['RVT']}, "
+                  f"LVT {spares['LVT']}, SLVT {spares['SLVT']}")
+        if off_rvt:
+            print(f"vt_mix: FAIL {path}: {len(off_rvt)} spare cells are not RVT, such as {sorted(off_rvt)[0]}")
+            failed = True
         if skipped:
             print("vt_mix: left out " + ", ".join(f"{number} {kind}" for kind, number in sorted(skipped.items())))
         if shares["SLVT"] > args.slvt_limit:

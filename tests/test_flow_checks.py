@@ -47,6 +47,21 @@ def test_vt_mix_rejects_rvt_light_netlist():
     assert "SLVT 0 (0.0%)" in result.stdout
 
 
+def test_vt_mix_counts_spares_apart():
+    result = run("scripts/vt_mix.py", "--rvt-floor", "35", CASES / "vt_mix" / "spares.v")
+    assert result.returncode == 0
+    assert "4 cells, RVT 2 (50.0%)" in result.stdout
+    assert "4 spare cells apart, RVT 4, LVT 0, SLVT 0" in result.stdout
+    assert "vt_mix: PASS" in result.stdout
+
+
+def test_vt_mix_rejects_lvt_spare():
+    result = run("scripts/vt_mix.py", CASES / "vt_mix" / "spare_lvt.v")
+    assert result.returncode == 1
+    assert "1 spare cells are not RVT, such as spare_c00_r00_nand2x1_0" in result.stdout
+    assert "1 cells, RVT 1 (100.0%)" in result.stdout
+
+
 def test_clock_tree_check_rejects_skewed_tree():
     case = CASES / "clock_tree"
     words = ["make", "-s", "clock-check", "FLOW_DIR=build/tests/clock_tree",
