@@ -61,7 +61,11 @@ export SCAN_ENABLE = scan_en
 # Power grid
 export RAIL_PITCH = 0.54
 export STRAP_PITCH = 5.4
-export PIN_STRAP_PITCH = 10.8
+# M7 straps every 3.6 um for each net, because M7 is the only layer that carries the supply north
+# and south from the chip's M8 stripes, which may cross the block anywhere along their 40 um pitch.
+export PIN_STRAP_PITCH = 3.6
+export DENSE_GRID_MACROS = fakeram7_128x64
+export DENSE_GRID_PITCH = 1.08
 
 # Placement
 export PLACE_DENSITY = 0.62

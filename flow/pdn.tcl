@@ -27,6 +27,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Join the macros
 # The RAMs' supply pins are M4 bars across the whole macro, so the M5 straps that cross
 # them are joined there.
+# Give the small pixel RAMs denser M5 straps of their own, because the drop at each of them
+# is mostly in its own M4 bars, which the core grid's straps join only every 5.4 um.
+define_pdn_grid -name pixel_rams -macro -cells $::env(DENSE_GRID_MACROS) -voltage_domains CORE \
+    -halo $::env(MACRO_HALO)
+add_pdn_stripe -grid pixel_rams -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(DENSE_GRID_PITCH) -offset 0.3
+add_pdn_connect -grid pixel_rams -layers {M4 M5}
+add_pdn_connect -grid pixel_rams -layers {M5 M6}
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $::env(MACRO_HALO)
 add_pdn_connect -grid macros -layers {M4 M5}
 

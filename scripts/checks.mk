@@ -16,7 +16,12 @@ POWER_DIR ?= build/idle_power
 POWER_MAX_RATIO ?= 0.15
 POWER_ARGS ?=
 
-.PHONY: scan-shift idle-power
+# IR drop with the chip's stripes shifted across their pitch
+IR_OFFSETS ?= 0,10,20,30
+IR_DIR ?= build/ir_offsets
+IR_JOBS ?= 4
+
+.PHONY: scan-shift idle-power ir-offsets
 
 scan-shift:
 	@mkdir -p $(SCAN_DIR)
@@ -28,3 +33,17 @@ idle-power:
 	$(PYTHON) scripts/idle_power.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) --work $(POWER_DIR) \
 	    --threads $(THREADS) --max-ratio $(POWER_MAX_RATIO) --sim '$(netlist_sim_command)' \
 	    --power '$(call sta_command,scripts/idle_power.tcl)' $(POWER_ARGS)
+
+ir-offsets:
+	@mkdir -p $(IR_DIR)
+	$(PYTHON) scripts/ir_offsets.py --def $(FLOW_DIR)/6_final.def --flow $(FLOW_DIR) --offsets $(IR_OFFSETS) \
+	    --out $(IR_DIR) --jobs $(IR_JOBS)
+
+# Floorplan and Vt mix of the final layout, without rebuilding it
+.PHONY: check-final-floorplan check-final-vt-mix
+check-final-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/6_final.def --config flow/config.mk \
+	    --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
+
+check-final-vt-mix:
+	$(PYTHON) scripts/vt_mix.py --rvt-floor $(RVT_FLOOR) $(FLOW_DIR)/6_final.v
