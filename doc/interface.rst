@@ -401,6 +401,13 @@ source and inter buffers have a half for each of the two, and a block's source
 and inter beats are taken only once its command has been taken and its half
 is free.
 
+A block's half of each buffer is free at the latest at the edge at which the
+result record of the block two commands earlier is taken (the second beat).
+For the first two blocks after reset it is free from the start. A header on
+``src`` or ``inter`` is taken at most 3 cycles after the latest of three edges:
+the edge at which its block command is taken, the first edge at which the
+header is offered, and the edge at which its half is free as above.
+
 The sustained figures are measured on a stream of blocks of one size with
 every input ready and ``res_ready`` high. They are at most 700 cycles a block
 for 32x32 and 200 for 16x16. A 32x32 block that follows an 8x8 block must wait

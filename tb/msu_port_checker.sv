@@ -77,4 +77,117 @@ module msu_port_checker
     end
   end
 
+  // Header bound on src and inter
+  // Blocks, records and packets are counted from the latest reset. An edge is numbered
+  // like the bench's cycle count, and -1 stands for one that has not happened yet.
+  localparam int HEADER_CYCLES = 3;
+
+  longint     edge_number = 0;
+  int         blocks = 0;
+  int         command_left = 0;
+  longint     command_edge [MAX_BLOCKS];
+  logic [1:0] command_size [MAX_BLOCKS];
+  int         records = 0;
+  logic       record_second = 1'b0;
+  longint     record_edge [MAX_BLOCKS];
+  int         packets [2] = '{0, 0};
+  int         beats_left [2] = '{0, 0};
+  longint     offered_edge [2] = '{-1, -1};
+
+  logic [1:0] header_valids;
+  logic [1:0] header_readies;
+
+  assign header_valids = {inter_valid, src_valid};
+  assign header_readies = {inter_ready, src_ready};
+
+  // Find the edge after which a block's header has its 3 cycles, or -1
+  function automatic longint header_start(input int stream);
+    int     block;
+    longint latest;
+    block = packets[stream];
+    if (offered_edge[stream] < 0 || block >= blocks) return -1;
+    latest = (command_edge[block] > offered_edge[stream]) ? command_edge[block] : offered_edge[stream];
+    if (block >= 2) begin
+      if (records < block - 1) return -1;
+      if (record_edge[block - 2] > latest) latest = record_edge[block - 2];
+    end
+    return latest;
+  endfunction
+
+  always @(posedge clk) begin
+    edge_number <= edge_number + 1;
+
+    if (!rst_n) begin
+      blocks = 0;
+      command_left = 0;
+      records = 0;
+      record_second = 1'b0;
+      for (int stream = 0; stream < 2; stream++) begin
+        packets[stream] = 0;
+        beats_left[stream] = 0;
+        offered_edge[stream] = -1;
+      end
+    end else begin
+      // Count result records
+      if (res_valid === 1'b1 && res_ready === 1'b1) begin
+        if (record_second) begin
+          if (records >= MAX_BLOCKS) fail("too many result records for the header check");
+          record_edge[records] = edge_number;
+          records++;
+        end
+        record_second = !record_second;
+      end
+
+      // Record block commands
+      if (cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
+        if (command_left > 0) begin
+          command_left--;
+        end else begin
+          case (cmd_data[63:60])
+            TYPE_BLOCK: begin
+              if (blocks >= MAX_BLOCKS) fail("too many block commands for the header check");
+              if (cmd_data[52:51] == 2'd3) fail($sformatf("block command %h has the reserved size code 3", cmd_data));
+              command_edge[blocks] = edge_number;
+              command_size[blocks] = cmd_data[52:51];
+              blocks++;
+            end
+            TYPE_RATES: command_left = 4;
+            TYPE_MASK: command_left = 4 * int'(cmd_data[19:10]);
+            default: ;
+          endcase
+        end
+      end
+
+      // Check each header against its bound, then count the beats
+      for (int stream = 0; stream < 2; stream++) begin
+        if (beats_left[stream] == 0 && header_valids[stream] === 1'b1) begin
+          longint start;
+          int     block;
+          block = packets[stream];
+          if (offered_edge[stream] < 0) offered_edge[stream] = edge_number;
+          start = header_start(stream);
+          if (armed && start >= 0 && header_readies[stream] !== 1'b1
+              && edge_number >= start + HEADER_CYCLES)
+            fail($sformatf("%s header of block %0d not taken at cycle %0d, %0d cycles after cycle %0d (command %0d, offered %0d, half free %s)",
+                           names[stream + 1], block, edge_number, edge_number - start, start,
+                           command_edge[block], offered_edge[stream],
+                           (block >= 2) ? $sformatf("%0d", record_edge[block - 2]) : "from reset"));
+        end
+
+        if (header_valids[stream] === 1'b1 && header_readies[stream] === 1'b1) begin
+          if (beats_left[stream] > 0) begin
+            beats_left[stream]--;
+            if (beats_left[stream] == 0) packets[stream]++;
+          end else begin
+            if (packets[stream] >= blocks)
+              fail($sformatf("%s header taken at cycle %0d before the command of block %0d",
+                             names[stream + 1], edge_number, packets[stream]));
+            beats_left[stream] = size_pixels(command_size[packets[stream]]) ** 2 / 8;
+            offered_edge[stream] = -1;
+          end
+        end
+      end
+    end
+  end
+
 endmodule
