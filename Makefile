@@ -4,6 +4,7 @@ include flow/config.mk
 include tools/tools.mk
 -include tools/sim.mk
 include scripts/checks.mk
+include flow/views.mk
 
 FLOW_DIR ?= build/flow
 export RESULTS_DIR = $(abspath $(FLOW_DIR))
@@ -126,10 +127,8 @@ clock-check:
 # Every stage is rebuilt as its inputs require, the project's own checks run first, and the
 # sign-off log goes to a file, so that the target can run in the background.
 SIGNOFF_ARGS ?=
-signoff: gds clock-report scan-shift idle-power xcheck
-	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/6_final.v
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/6_final.def --config flow/config.mk \
-	    --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
+signoff: gds clock-report scan-shift idle-power xcheck views
+	$(MAKE) --no-print-directory check-final-vt-mix check-final-floorplan handoff-test HANDOFF_VIEWS=$(VIEWS_DIR)
 	@echo "signoff: running, log in $(LOG_DIR)/signoff.log"
 	@signoff run signoff/currant_msu.toml $(SIGNOFF_ARGS) < /dev/null > $(LOG_DIR)/signoff.log 2>&1; status=$$?; \
 	    tail -n 1 $(LOG_DIR)/signoff.log; exit $$status
@@ -166,7 +165,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 test:
 	$(PYTHON) -m pytest -q tests
 
-ci: test xcheck ci-flow equiv check-floorplan
+ci: test xcheck ci-flow equiv check-floorplan handoff-test
 	signoff run signoff/currant_msu.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
 	signoff run signoff/currant_msu.toml --early $(FLOW_DIR)/3_3_detail_place.def --out build/signoff_early
 	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_3_detail_place.def
