@@ -2,6 +2,7 @@
 
 include flow/config.mk
 include tools/tools.mk
+include tools/mutant_proof.mk
 -include tools/sim.mk
 include scripts/checks.mk
 include flow/views.mk
