@@ -118,3 +118,64 @@ output_ns = [0.0, 2.0]
 top = "currant_msu_tb"
 files = ["tb/currant_msu_tb_pkg.sv", "tb/msu_stream_driver.sv", "tb/msu_result_monitor.sv", "tb/msu_port_checker.sv", "tb/msu_gate_monitor.sv", "tb/currant_msu_tb.sv"]
 plusargs = ["+test=idle +watch_gates", "+test=reset_gates +watch_gates"]
+
+# Hand-off views
+# The committed views must equal the ones that make views builds from this layout.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$flow/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.tsv"
+built = "$flow/views/*.tsv"
+
+[[rebuilt]]
+committed = "views/*.json"
+built = "$flow/views/*.json"
+
+# Faults for the project's own checks
+# Each damages one built file or view in the sign-off's copy of the project, by
+# tests/faults/plant.py, and the check that guards it must then fail.
+[[fault]]
+name = "stream_pin_off_edge"
+build = "python3 tests/faults/plant.py move-pin build/flow/6_final.def --pin cmd_valid"
+command = "make check-final-floorplan"
+says = "check_floorplan: FAIL"
+needs = ["build/flow/6_final.def"]
+
+[[fault]]
+name = "slvt_over_limit"
+build = "python3 tests/faults/plant.py slvt build/flow/6_final.v --share 30"
+command = "make check-final-vt-mix"
+says = "vt_mix: FAIL"
+needs = ["build/flow/6_final.v"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/plant.py cut-chain build/flow/6_final.v"
+command = "make scan-shift"
+says = "scan_shift: FAIL"
+needs = ["build/flow/6_final.v"]
+release = true
+
+[[fault]]
+name = "clock_gates_open"
+build = "python3 tests/faults/plant.py open-gates build/flow/6_final.v"
+command = "make idle-power"
+says = "idle_power: FAIL"
+needs = ["build/flow/6_final.v", "build/flow/6_final.def"]
+release = true
+
+[[fault]]
+name = "abstract_pin_missing"
+build = "python3 tests/faults/plant.py drop-lef-pin views/currant_msu.lef --pin cmd_valid"
+command = "make handoff-test"
+says = "handoff: FAIL"

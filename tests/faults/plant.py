@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Deliberate test bugs for the sign-off's faults check."""
+
+# deliberate test bug: each command damages one built file or view in a copy of the project,
+# so that one of the project's own checks must fail on it.
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def move_pin(path, pin):
+    """Move a port to the opposite side of the die, off its edge."""
+    text = Path(path).read_text()
+    die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+    width = int(die.group(3))
+    pattern = rf"(- {re.escape(pin)} \+ NET {re.escape(pin)} .*?\+ PLACED \( )(\d+) (\d+)( \) )(\w+)"
+    match = re.search(pattern, text, re.S)
+    if not match:
+        sys.exit(f"plant: pin {pin} not found in {path}")
+    x = width - int(match.group(2))
+    side = {"E": "W", "W": "E", "N": "N", "S": "S"}[match.group(5)]
+    moved = f"{match.group(1)}{x} {match.group(3)}{match.group(4)}{side}"
+    Path(path).write_text(text[:match.start()] + moved + text[match.end():])
+    print(f"plant: moved {pin} to x = {x / 1000:.3f} um in {path}")
+
+
+def slvt(path, share):
+    """Swap enough RVT and LVT cells to SLVT to pass the given share."""
+    text = Path(path).read_text()
+    physical = ("TAPCELL", "FILLER", "DECAP", "TIE")
+    cells = [cell for cell in re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", text, re.M)
+             if not cell.startswith(physical)]
+    target = int(len(cells) * share / 100.0) + 1
+    count = 0
+
+    def swap(match):
+        nonlocal count
+        if count >= target or match.group(2) == "SL" or match.group(1).strip().startswith(physical):
+            return match.group(0)
+        count += 1
+        return f"{match.group(1)}_ASAP7_75t_SL "
+
+    text = re.sub(r"^(\s*\w+?)_ASAP7_75t_(R|L) ", swap, text, flags=re.M)
+    Path(path).write_text(text)
+    print(f"plant: swapped {count} of {len(cells)} cells to SLVT in {path}")
+
+
+def set_pins(path, cell_pattern, pin, net, limit):
+    """Tie a pin of the first instances of matching cells to a net."""
+    text = Path(path).read_text()
+    done = 0
+    out = []
+    position = 0
+    for match in re.finditer(rf"^\s*({cell_pattern})\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        if done >= limit:
+            break
+        body, count = re.subn(rf"\.{pin}\s*\(\s*[^()]*?\s*\)", f".{pin}({net})", match.group(3))
+        if count != 1:
+            continue
+        out.append(text[position:match.start(3)] + body)
+        position = match.end(3)
+        done += 1
+    if not done:
+        sys.exit(f"plant: no {cell_pattern} with pin {pin} in {path}")
+    Path(path).write_text("".join(out) + text[position:])
+    print(f"plant: tied {pin} of {done} {cell_pattern} instances to {net} in {path}")
+
+
+def drop_lef_pin(path, pin):
+    """Remove one pin from an abstract."""
+    text = Path(path).read_text()
+    pattern = rf"^\s*PIN {re.escape(pin)}\n.*?^\s*END {re.escape(pin)}\n"
+    text, count = re.subn(pattern, "", text, flags=re.M | re.S)
+    if count != 1:
+        sys.exit(f"plant: pin {pin} not found in {path}")
+    Path(path).write_text(text)
+    print(f"plant: removed pin {pin} from {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="fault", required=True)
+    pin = sub.add_parser("move-pin")
+    pin.add_argument("def_file")
+    pin.add_argument("--pin", default="cmd_valid")
+    share = sub.add_parser("slvt")
+    share.add_argument("netlist")
+    share.add_argument("--share", type=float, default=30.0)
+    chain = sub.add_parser("cut-chain")
+    chain.add_argument("netlist")
+    gates = sub.add_parser("open-gates")
+    gates.add_argument("netlist")
+    lef = sub.add_parser("drop-lef-pin")
+    lef.add_argument("lef")
+    lef.add_argument("--pin", default="cmd_valid")
+    args = parser.parse_args()
+
+    if args.fault == "move-pin":
+        move_pin(args.def_file, args.pin)
+    elif args.fault == "slvt":
+        slvt(args.netlist, args.share)
+    elif args.fault == "cut-chain":
+        set_pins(args.netlist, r"SDFH\w+", "SI", "1'b0", 1)
+    elif args.fault == "open-gates":
+        set_pins(args.netlist, r"ICG\w+", "ENA", "1'b1", 1000000)
+    elif args.fault == "drop-lef-pin":
+        drop_lef_pin(args.lef, args.pin)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
