@@ -160,3 +160,84 @@ Second review
      - The set-record command takes effect only if no writeback has completed
        since the reset.
      - ``record``
+
+Sign-off closure review
+-----------------------
+
+The signed-off layout of run 07 was read against what a chip team needs at
+integration (README, run records, constraints, floorplan and flow scripts,
+layout picture, integration notes). No flow was run for the reading itself.
+Each row names the run that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The integration notes promise LEF, Liberty, SPEF and SDC, but the flow
+       writes no abstract LEF and no Liberty model.
+     - serious
+     - ``make views`` writes the abstract, Liberty at SS, TT and FF (one corner
+       a session, no driving cell on ``clk``), netlist, SPEF, SDC and a scan
+       description. The reviewable views are committed and the sign-off's
+       ``rebuilt`` check compares them.
+     - ``make handoff-test``, run 09
+   * - F2
+     - The SDCs source the sign-off tool's helper by a machine path, so the
+       chip team cannot read them as they are.
+     - moderate
+     - The delivered SDCs are written with the budgets as numbers against a
+       named register clock pin at the mean arrival.
+     - ``views/currant_msu_func.sdc``, run 09
+   * - F3
+     - ``scan_en`` is held by case analysis in both sign-off modes, so its
+       tree to about 11,500 SE pins and every clock gate is timed in neither.
+     - serious
+     - ``scan_en`` is free in ``shift`` with the tester's 2 ns budget, and the
+       final report gives its slack and insertion delay at each corner.
+     - sign-off ``slack``, run 08 and run 09
+   * - F4
+     - The IR figure rests on one alignment of the chip's M8 stripes. With the
+       top ``VDD`` stripe at y = 130 um instead of 140 um the drop was 4.81%.
+     - serious
+     - M7 straps every 3.6 um instead of 10.8 um, and the pixel RAMs on a
+       grid of their own with M5 straps every 1.08 um. The drop is computed
+       at six offsets and the configuration keeps the worst.
+     - ``make ir-offsets``, run 08
+   * - F5
+     - No spare cells for a metal-only change.
+     - moderate
+     - 62 clusters of 17 cells (1,054 cells, 1.5% of the placed cells) after
+       placement, inputs on tie cells, kept out of the Vt-mix figure.
+     - stage ``3_5_spares``, run 08
+   * - F6
+     - Two mutants survive the default draw, one argued and not shown
+       equivalent.
+     - moderate
+     - The interface document bounds header acceptance and the port checker
+       asserts it, which catches the delayed inter credit. The proof of the
+       ``slot_have_left`` mutant is undecided, so it stays a listed survivor.
+     - sign-off ``mutants``, run 09; ``make mutant-proof``
+   * - F7
+     - Run records give the sign-off figures but no worst paths.
+     - minor
+     - ``scripts/worst_paths.py`` takes the worst ``func`` and ``shift`` paths
+       out of the sign-off's reports into the run records.
+     - run 09
+   * - F8
+     - The die-area goal stood only in the project's configuration.
+     - minor
+     - The goal is in the locked limits, and the project's copy is gone.
+     - sign-off ``lock`` and ``goals``, run 09
+   * - F9
+     - Hold at FF is +7.0 ps, within what flat chip timing usually costs a
+       block (4 to 6 ps).
+     - moderate
+     - Hold at FF must stay at least +6 ps, and the integration notes give the
+       margin that the block leaves.
+     - sign-off ``slack``, run 09
