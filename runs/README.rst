@@ -81,6 +81,15 @@ DRC counts the router checker's markers on the final layout.
      - 0
      - 10,687
 
+   * - `08_closure <08_closure.rst>`_
+     - GDS, sign-off of layout and timing, IR at six feed offsets
+     - +19.5
+     - 0.0
+     - +9.2
+     - 0
+     -
+     - 10,618
+
 ``signoff.csv`` holds the main figures of run 07, written by the sign-off command with
 ``--record`` (``make signoff SIGNOFF_ARGS=--record``). Later runs are compared with it.
 
