@@ -45,9 +45,17 @@ set groups {}
 set slews {}
 set faults {}
 set block [ord::get_db_block]
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] && ![$master isSequential]} {
+        continue
+    }
+
+    # Leave out the spare flops
+    # Their clocks are tied low until a metal-only change puts one to use.
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
@@ -95,6 +103,7 @@ dict for {group pins} $groups {
 }
 set worst_slew [lindex [lsort -real -index 0 $slews] end]
 say $report [format "worst clock pin slew %.1f ps at %s" {*}$worst_slew]
+say $report "$spare_flops spare flops left out, with their clocks tied low"
 close $report
 
 # Judge
