@@ -5,15 +5,15 @@ currant_msu,bench_cycles_mixed,441.4
 currant_msu,bench_idle_end_ns,3394
 currant_msu,bench_idle_start_ns,1394
 currant_msu,bench_neighbor_loop_cycles,7
-currant_msu,cell_area_um2,10518.4
+currant_msu,cell_area_um2,10617.7
 currant_msu,core_area_um2,39452.8
 currant_msu,die_area_um2,41224.5
 currant_msu,excepted_endpoints,0
-currant_msu,exceptions,2
-currant_msu,hold_slack_ns,0.007034
+currant_msu,exceptions,1
+currant_msu,hold_slack_ns,0.009184
 currant_msu,period_ns,1
-currant_msu,power_mw,77.9784
-currant_msu,setup_slack_ns,0.021915
+currant_msu,power_mw,77.909
+currant_msu,setup_slack_ns,0.01952
 currant_msu,synth_cells,63101
-currant_msu,timed_endpoints,48386
-currant_msu,wire_length_um,529750
+currant_msu,timed_endpoints,59887
+currant_msu,wire_length_um,531808
