@@ -1,37 +1,155 @@
 Currant-MSU integration notes
 =============================
 
-Currant-MSU is delivered as a hard macro for the encoder core, with its GDS,
-LEF, Liberty views, netlist, SPEF and SDC. This page tells you how to connect
-and constrain it. The ports and packets are specified in the Currant-MSU
-interface document.
+Currant-MSU is delivered as a hard macro for the encoder core, one instance in each of
+the chip's two encoder cores. This page tells you what is delivered, how to place, feed,
+clock and constrain the block, and how to hook up reset and scan. The ports and packets
+are specified in the Currant-MSU interface document. Figures name the run in ``runs/``
+that gave them.
+
+Deliverables
+------------
+
+Every view is made from the final layout by ``make views``, one session for each corner
+where the view depends on the corner. The small views are committed in ``views/`` and
+the sign-off's ``rebuilt`` check compares them with the ones it builds. The large ones
+are rebuilt by make, and the release record gives their sha256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+   * - GDS
+     - ``build/flow/6_final.gds``
+     - ``make gds``, the routed layout merged with the kit's cell layouts. The RAMs
+       are empty cells, because the kit has no layout for them.
+   * - DEF
+     - ``build/flow/6_final.def``
+     - ``make final``
+   * - Abstract
+     - ``views/currant_msu.lef``
+     - ``flow/views_abstract.tcl``: size, signal pins on their edges and layers,
+       ``VDD`` and ``VSS`` on the M7 straps, obstructions on M1 to M7 over all metal
+   * - Timing models, ``func``
+     - ``views/currant_msu_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``flow/views.tcl`` in a session of its own corner, from the function-mode SDC
+       without a driving cell on ``clk``, then ``scripts/views_finish.py``
+   * - Netlist
+     - ``build/flow/views/currant_msu.v``
+     - the final netlist without taps, fill and decap cells
+   * - Parasitics
+     - ``build/flow/views/currant_msu_slow.spef``, ``_fast.spef``
+     - one extraction each; the kit has one set of RC rules, so the two are the same
+       but for the order of a few hundred lines
+   * - Constraints
+     - ``views/currant_msu_func.sdc``, ``views/currant_msu_shift.sdc``
+     - ``flow/views_sdc.tcl``: the block's SDCs with every port budget written out
+       against a named register clock pin
+   * - Scan description
+     - ``views/currant_msu_scan.json``
+     - ``scripts/scan_description.py``: each chain's ports, length, flop order and
+       parity
+   * - Port timing of the block
+     - ``views/currant_msu_func_*_ports.tsv``
+     - ``flow/views_ports.tcl``: each port's setup, hold and output figures as the
+       block's own timing reads them, the reference for the hand-off test
+
+``make handoff-test`` reads the abstract and the timing models into OpenROAD as a chip
+would, builds a top with two blocks and a register on every port, and times it at SS
+and FF. It checks that every port group leaves the chip its budget and that the
+models' latency and port arcs agree with the block's own timing.
 
 Placement in the core
 ---------------------
 
-The command, source and inter-prediction ports are on the west edge, beside
-the motion-compensation unit. The writeback port is on the south edge, toward
-the reconstruction loop, with ``clk`` and ``rst_n`` near the middle of that
-edge. The result port and ``scan_out`` are on the east edge, toward mode
-decision. ``scan_en`` and ``scan_in`` are on the west edge.
+The block is 248.670 um wide and 165.780 um high. The command, source and
+inter-prediction ports are on the west edge, on M4, beside the motion-compensation unit.
+The writeback port is on the south edge, on M5, toward the reconstruction loop, with
+``clk`` and ``rst_n`` near the middle of that edge. The result port and ``scan_out``
+are on the east edge, on M4, toward mode decision. ``scan_en`` and ``scan_in`` are on
+the west edge.
 
-The block routes its signals on M2 to M7. M8 and M9 are left to the chip's
-power grid, which lands on the block's M7 supply straps (``VDD`` and ``VSS``).
-The M7 straps run north to south, 10.8 um apart for each net. The static drop
-of 2.72% on ``VDD`` (limit 3%) was computed with the chip's M8 crossing them
-every 40 um, a ``VDD`` stripe at y = 20, 60, 100 and 140 um and a ``VSS``
-stripe 20 um above each. The worst point is at the north-west pixel RAMs, above
-the last ``VDD`` row, so a grid that feeds the block less often, or leaves the
-north edge further from a ``VDD`` stripe, needs the drop computed again.
+Place each instance in ``R0`` or ``MY``. ``MY`` mirrors the block about its vertical
+axis, so the west ports face east; use it for the second core when its
+motion-compensation unit is on the other side. The rows, the supply straps and the feed
+analysis below hold for both. Other orientations move the writeback port off the south
+edge and were not analysed. The block routes its signals on M2 to M7 only, so the chip
+may route over it on M8 and M9.
+
+Power
+-----
+
+The block's supply pins are its M7 straps, 0.544 um wide and 3.6 um apart for each net
+(68 of ``VDD`` and 68 of ``VSS``), running the full height of the core. The chip's grid
+must land on them from M8 with one ``VDD`` and one ``VSS`` stripe every 40 um, 20 um
+apart, crossing every strap. Any offset of those stripes is allowed: the static drop was
+computed with the rows shifted across their pitch, and the worst was 2.87% on ``VDD``
+(rows at 4, 44, 84 and 124 um above the block's bottom edge) and 2.58% on ``VSS``, both at
+a pixel RAM in the north-west corner (run 08). The sign-off uses the worst offset, where it
+found 2.87% (20.1 mV) on ``VDD`` again (run 09). A chip
+grid with a wider pitch than 40 um needs the drop computed again with
+``make ir-offsets``.
+
+The drop analysis adds these macro powers to the standard cells' power on the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Power each
+   * - ``fakeram7_256x256`` (wedge masks)
+     - 3
+     - 6.0 mW
+   * - ``fakeram_256x128`` (above line)
+     - 1
+     - 4.0 mW
+   * - ``fakeram7_128x64`` (source and inter pixels)
+     - 4
+     - 2.0 mW
+
+Power at TT (0.7 V, 25 C), with the activity of the bench's ``workload`` run on the final
+netlist (run 09):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Total on the workload
+     - 77.91 mW
+   * - Of which the RAMs, at the powers above
+     - 52.61 mW
+   * - Of which the clock network
+     - 4.86 mW
+   * - Leakage
+     - 1.05 mW, of which 15.4 uW in standard cells
+   * - Standard cells, idle against workload (``make idle-power``)
+     - 2.025 mW against 32.274 mW (6.3%)
+
+In the idle measurement every port is held for 2,000 cycles after the last result, and the
+clock gates stop every event-loaded register group, so the idle figure is mostly the free
+clock tree and the registers that stay on it.
 
 Clock and reset
 ---------------
 
-``clk`` is the only clock, at 1.0 GHz in function mode and 100 MHz in scan
-shift. There is no asynchronous input. ``rst_n`` must be synchronous to
-``clk``, and the block's budget assumes that it arrives 200 ps after the clock
-edge at the pin. While ``rst_n`` is low, and in the first cycle after it
-rises, every ready output and ``res_valid`` are low.
+``clk`` is the only clock, at 1.0 GHz in function mode and 100 MHz in scan shift. There
+is no asynchronous input. ``rst_n`` must be synchronous to ``clk``, and the block's
+budget assumes that it arrives 200 ps after the clock edge at the pin. While ``rst_n`` is
+low, and in the first cycle after it rises, every ready output and ``res_valid`` are low.
+
+The block's clock tree reaches its registers 229.6 ps after the pin at SS (169.4 ps at TT,
+136.5 ps at FF, mean register arrival), with 23.4 ps of skew between registers and 16.3 ps
+between the registers on port paths (run 09). The RAMs are clocked about 40 ps ahead of the
+registers on purpose. The timing models state the mean arrival from the clock pin at zero
+input slew (205 ps at SS, 154 ps at TT, 126 ps at FF), rising with the slew at the pin.
+Balance the chip's tree to the models' latency at the slew that your tree delivers. The
+block leaves +9.2 ps of hold at FF and +19.5 ps of setup at SS on its own (run 09); flat
+timing at the chip typically costs a block 4 to 6 ps of hold, so check hold on the flat
+netlist if your tree is balanced only coarsely.
 
 Port budgets
 ------------
@@ -60,26 +178,64 @@ Port budgets
    * - ``scan_in``, ``scan_out``
      - west, east
      - 500 ps in function mode, 2 ns in shift
+   * - ``scan_en``
+     - west
+     - held low in function mode, 2 ns in shift
 
-Every port is driven and loaded as a BUFx4 cell with 10 fF. Delays count from
-the mean clock arrival at the block's registers, so the chip's clock tree must
-deliver ``clk`` to the pin with the latency that the block's Liberty view
-states.
+Every port is driven and loaded as a BUFx4 cell with 10 fF. Delays count from the mean
+clock arrival at the block's registers. In the timing models both clock tree paths state
+that mean arrival, so a top that times the block on its models with an ideal clock at the
+pin reads the budgets as the block's sign-off does. The setup and hold arcs of the models
+already hold the block's 5% on-chip variation. The clock-to-output arcs and the arcs from
+``rst_n`` to the readies do not, so give the instance the block's derates
+(``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell delays) when you time the
+chip on the models.
 
 Scan
 ----
 
-The block has full scan in eight chains from ``scan_in[7:0]`` to
-``scan_out[7:0]``, with the clock gates' test enables on ``scan_en``. The
-chains are built from SDFH flops, which have only an inverted output, so
-each stage of a chain inverts what it passes on. A chain of an odd length
-therefore delivers the complement of the data that went in. Hold ``scan_en``
-low in function mode.
+The block has full scan in eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, with
+the clock gates' test enables on ``scan_en``. The chains are built from SDFH flops, which
+pass on the complement of what they hold, so a chain of an odd length delivers the
+complement of the data that went in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Data at ``scan_out``
+   * - 0 to 4
+     - 1,436
+     - as shifted in
+   * - 5 to 7
+     - 1,435
+     - inverted
+
+``views/currant_msu_scan.json`` gives the order of the flops in each chain. Hold
+``scan_en`` low in function mode. In shift it is timed as a data input against the shift
+clock, with 2 ns outside the block either side of the edge, so raise it before the first
+shift edge and drop it before the capture edge within that budget. Its tree reaches every SE pin 172 to 429 ps
+after the port at SS (105 to 243 ps at FF), with +7,421 ps of setup and +62 ps of hold
+slack at the worst corners (run 08, the flow's final shift report).
+
+Spare cells
+-----------
+
+For a metal-only change the block carries 62 clusters of spare cells, 1,054 cells in
+all, on a 12 by 8 grid clear of the RAMs. Each cluster holds three INVx1, a BUFx2, two
+NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO22x1 (use it with an inverter
+as a 2:1 mux), XOR2x2, XNOR2x2 and a DFFHQNx1, all RVT. Every input, the flop's clock
+included, is tied low through the cluster's TIELOx1 on the net ``spare_cCC_rRR_low``, and
+every output is open. The instances are named ``spare_cCC_rRR_CELL_N`` after their
+column and row on the grid. The layout picture in the README marks them. A spare flop
+that is put to use is on no scan chain.
 
 Modes and constraints
 ---------------------
 
-``constraints/func.sdc`` and ``constraints/shift.sdc`` constrain the two modes
-in ps and fF. The SDCs source the sign-off helper that places the port budgets
-at the mean clock arrival, so that they stay right after the clock tree is
-built.
+``constraints/func.sdc`` and ``constraints/shift.sdc`` constrain the two modes in ps and
+fF. They source the sign-off helper that places the port budgets at the mean clock
+arrival, so that they stay right after the clock tree is built. The delivered SDCs in
+``views/`` are the same constraints with the budgets written out against the register
+clock pin that stands at the mean arrival, and read in any timer.

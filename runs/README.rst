@@ -90,8 +90,17 @@ DRC counts the router checker's markers on the final layout.
      -
      - 10,618
 
-``signoff.csv`` holds the main figures of run 07, written by the sign-off command with
-``--record`` (``make signoff SIGNOFF_ARGS=--record``). Later runs are compared with it.
+   * - `09_release_1_0 <09_release_1_0.rst>`_
+     - GDS from a clean checkout, SIGNOFF PASS under the release bars
+     - +19.5
+     - 0.0
+     - +9.2
+     - 0
+     - 0
+     - 10,618
+
+``signoff.csv`` holds the main figures of the release layout, written by the sign-off command with
+``--record`` in run 09. Later runs are compared with it.
 
 Run a placement yourself with ``make place``. The timing summary is printed at
 the end and the paths are in ``build/flow/reports/3_4_timing.rpt``.

@@ -9,8 +9,9 @@ best smooth mode and the best of the 16 wedges. It is hardened flat on ASAP7 at
 
 ![Currant-MSU layout](doc/layout.png)
 
-The picture shows the final layout of runs 06 and 07 (`make layout-picture`): the RAMs
-hatched, standard cells grey, M7 in pink.
+The picture shows the final layout of release 1.0 (`make layout-picture`): the RAMs
+hatched, standard cells grey, the M7 supply straps and signal wires in pink, and the 62
+spare-cell clusters in olive.
 
 ## Documents
 
@@ -20,40 +21,44 @@ hatched, standard cells grey, M7 in pink.
 | [doc/interface.rst](doc/interface.rst) | ports, packets, ordering, reset and timing rules |
 | [doc/integration.rst](doc/integration.rst) | how to place, connect and constrain the block |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the runs that show them |
+| [doc/release_notes.rst](doc/release_notes.rst) | what release 1.0 contains, its known limits, how to rebuild it |
 | [runs/README.rst](runs/README.rst) | the flow runs and what each decided |
 | [tests/cases/README.rst](tests/cases/README.rst) | the generated test cases |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which step each runs |
 
 ## Targets and results
 
-Currant-MSU is **signed off**: `make signoff` from a clean checkout of commit
-`44521f5` gave SIGNOFF PASS (28 checks passed, 6 not applicable), and the
-project's own checks passed in the same run (run 07 in `runs/`). Layout figures
-are from that run unless the row says otherwise. The RTL is that of commit
-`1711451`.
+Currant-MSU **release 1.0** is signed off at commit `9d77efb`. In a clean checkout,
+`make signoff` rebuilt every stage, the hand-off views and the project's own checks, all of
+which passed, and the sign-off run under `--release` then gave SIGNOFF PASS (31 checks passed,
+3 not applicable) with nothing open (run 09 in `runs/`, which gives the order of the steps). Figures are from that run unless the row says otherwise. The RTL is that
+of commit `1711451`. [doc/release_notes.rst](doc/release_notes.rst) lists what 1.0 contains
+and its known limits.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup, `func`, SS, 1.0 GHz | slack >= 0 | +21.9 ps (TT +147.6, FF +191.0) | sign-off, run 07 |
-| hold, `func` | slack >= 0 | +7.0 ps at FF (TT +14.7, SS +29.0) | sign-off, run 07 |
-| setup and hold, `shift`, 100 MHz | slack >= 0 | +5,659.7 ps at SS, +7.0 ps at FF | sign-off, run 07 |
-| clock tree | slew at most 60 ps, port skew at most 50 ps | latency 238.1 ps, skew 29.9 ps, port skew 19.3 ps, slew 27.9 ps at SS | sign-off, run 07 |
-| routing | M2 to M7, no violation | 0 overflow, 0 router markers, 0 DRC, LVS clean | sign-off, run 07 |
-| 32x32 throughput | at most 700 cycles | 655 cycles | bench `workload` |
-| 16x16 throughput | at most 200 cycles | 174 cycles | bench `workload` |
-| mixed-stream throughput | reported | 441.4 cycles a block | bench `workload` |
-| neighbor loop | at most 8 cycles | 7 cycles | bench `workload` |
-| placed instances | at most 100,000 (50,000 planned) | 70,469 without taps and fill, 63,101 synthesized | sign-off, run 07 |
-| outline and utilization | 1.5:1, 54% | 248.670 x 165.780 um, 54.6% at the floorplan, 55.5% final | `scripts/check_floorplan.py`, sign-off, run 07 |
-| SLVT share, every stage | at most 28% | at most 1.1% (after the clock tree to the ECO), 0.4% final | `scripts/vt_mix.py`, run 07 |
-| RVT share after recovery | at least 35% | 92.9% | `scripts/vt_mix.py`, run 07 |
-| leakage, TT, standard cells | reported | 25.47 uW before recovery, 15.30 uW after | Vt recovery report, run 07 |
-| idle power, TT | at most 15% of workload | 6.2% (2.018 mW against 32.306 mW) | `make idle-power`, run 07 |
-| static IR drop | at most 3% a rail | VDD 2.72% (19.0 mV), VSS 1.74%, with the chip's M8 every 40 um | sign-off, run 07 |
-| scan | 8 chains within one flop, shift works | 1,435 to 1,436 flops, every chain passes flush and pattern | `make scan-shift`, run 07 |
-| four-state reset | no unknown control output after reset | passes with a one-edge reset | `make xcheck`, run 07 |
-| coverage | 90% lines and branches | 100% and 100% | sign-off, run 07 |
-| mutants | 85% of all, 70% of control | 96.7% and 95.0% (27 of 30 and 18 of 20 without the extra gate bench) | sign-off, run 07 |
+| setup, `func`, SS, 1.0 GHz | slack >= 0 | +19.5 ps (TT +157.8, FF +194.8) | sign-off, run 09 |
+| hold, `func` | slack >= 0, at least +6 ps at FF for flat chip timing | +9.2 ps at FF (TT +19.1, SS +33.0) | sign-off, run 09 |
+| setup and hold, `shift`, 100 MHz, `scan_en` timed | slack >= 0 | +5,654.7 ps at SS, +9.2 ps at FF | sign-off, run 09 |
+| clock tree | slew at most 60 ps, port skew at most 50 ps | latency 229.6 ps, skew 23.4 ps, port skew 16.3 ps, slew 32.0 ps at SS | sign-off, run 09 |
+| routing | M2 to M7, no violation | 0 overflow, 0 router markers, 0 DRC, LVS clean | sign-off, run 09 |
+| 32x32 throughput | at most 700 cycles | 655 cycles | bench `workload`, run 09 |
+| 16x16 throughput | at most 200 cycles | 174 cycles | bench `workload`, run 09 |
+| mixed-stream throughput | reported | 441.4 cycles a block | bench `workload`, run 09 |
+| neighbor loop | at most 8 cycles | 7 cycles | bench `workload`, run 09 |
+| placed instances | at most 100,000 (50,000 planned) | 71,499 placed, of which 1,054 spare cells; 63,101 synthesized | sign-off, run 09 |
+| die area and utilization | at most 41,225 um2 (locked goal), 54% at the floorplan | 248.670 x 165.780 um = 41,224.5 um2, 55.8% final | sign-off, run 09 |
+| SLVT share, every stage | at most 28% | at most 0.9% (after the clock tree to the ECO), 0.3% final | `scripts/vt_mix.py`, run 09 |
+| RVT share after recovery | at least 35% | 92.4% (spare cells, all RVT, counted apart) | `scripts/vt_mix.py`, run 09 |
+| leakage, TT, standard cells | reported | 24.11 uW before recovery, 15.40 uW after | Vt recovery report, run 09 |
+| power, TT, workload | reported | 77.91 mW, of which 52.61 mW in the RAMs and 1.05 mW leakage | sign-off, run 09 |
+| idle power, TT | at most 15% of workload | 6.3% (2.025 mW against 32.274 mW) | `make idle-power`, run 09 |
+| static IR drop | at most 3% a rail, at any offset of the chip's M8 | VDD 2.87% (20.1 mV), VSS 1.12% at the worst offset (24 um); over six offsets at most 2.87% VDD, 2.58% VSS | sign-off, run 09; `make ir-offsets`, run 08 |
+| scan | 8 chains within one flop, shift works | 1,435 to 1,436 flops, every chain passes flush and pattern | `make scan-shift`, run 09 |
+| four-state reset | no unknown control output after reset | passes with a one-edge reset | `make xcheck`, run 09 |
+| hand-off views | read by a chip top, budgets met | 106 of 106 items at SS and FF; the models' latency within 3.7 ps and port arcs within 3.3 ps of the block's own timing, but `res_ready` hold 8.7 ps to the safe side | `make handoff-test`, run 09 |
+| coverage | 90% lines and branches | 100% and 100% | sign-off, run 09 |
+| mutants | 85% of all, 70% of control | 93.3% and 90.0% at the release, where the extra gate bench does not count (28 of 30, 18 of 20) | sign-off, run 09 |
 
 ## Running it
 
@@ -77,7 +82,11 @@ Make `build/` a link to a roomy folder first, for example
 | `make equiv` | proves the stitched placement netlist equal to the RTL, scan held off |
 | `make gds` | every stage to the final layout and the merged GDS |
 | `make scan-shift`, `make idle-power`, `make clock-report` | the project's own checks of the final layout |
-| `make signoff` | every stage to GDS, the project's own checks, then `signoff run signoff/currant_msu.toml` (log in `build/flow/logs/signoff.log`) |
+| `make views` | the hand-off views of the final layout into `build/flow/views/`; `make views-commit` copies the reviewable ones into `views/` |
+| `make handoff-test` | times two blocks on the committed views in a small top at SS and FF (under a minute) |
+| `make ir-offsets` | the sign-off's IR check with the chip's M8 rows at six offsets (about 30 minutes, 30 GB) |
+| `make mutant-proof` | tries to prove the surviving mutant equivalent to the RTL (ends undecided, see Status) |
+| `make signoff` | every stage to GDS, the views, the project's own checks and the hand-off test, then `signoff run signoff/currant_msu.toml` (log in `build/flow/logs/signoff.log`); add `SIGNOFF_ARGS=--release` for the release bars |
 | `python3 -m model.gen_cases` | regenerates the test cases in `tests/cases/` from the reference model |
 
 A stage of the flow runs again only when the content of its inputs changes.
@@ -92,7 +101,7 @@ floorplan step sizes the core from the synthesized netlist: 9,004.5 um2 of
 cells, 838.4 um2 of growth from 11,485 flops to scan flops, about 6,025 taps
 and 11,228.1 um2 of macros, at 54% utilization in a 1.5:1 outline. Snapped to
 the rows and tracks, the core is 244.350 x 161.460 um, and the die adds
-2.16 um on each side. The sign-off configuration holds the die area as a goal
+2.16 um on each side. The specification's locked limits hold the die area as a goal
 (`die_area_um2` at most 41,225).
 
 ## Status
@@ -102,27 +111,33 @@ Closed:
 - Reference model, full RTL of every unit with all eight macros, the
   self-checking testbench (12 runs, each under a second) and the sign-off
   configuration.
-- Constraints for `func` and `shift`, the flow from synthesis to GDS with a
-  designed floorplan, scan in 8 chains, the RAM clocks hung on the register
-  tree, a scripted ECO on the routed layout and Vt recovery.
-- The plan review's findings R1 to R12 and the second review's S1 to S5, each
-  with its run (see the design review document).
-- The project's own checks: scan shift, four-state reset, Vt mix, idle power,
-  utilization and outline, leakage at TT.
+- Constraints for `func` and `shift`, with `scan_en` timed in `shift`; the flow
+  from synthesis to GDS with a designed floorplan, scan in 8 chains, spare cells,
+  the RAM clocks hung on the register tree, a scripted ECO on the routed layout and
+  Vt recovery.
+- A supply grid that keeps the static drop within 3% at any offset of the chip's
+  M8 stripes (run 08).
+- The hand-off views, committed and compared by the sign-off, the hand-off test,
+  and the integration notes.
+- The plan review's findings R1 to R12, the second review's S1 to S5 and the
+  closure findings F1 to F9, each with its run (see the design review document).
+- The project's own checks, each seen to fail on a bad input and planted as a
+  fault in the sign-off: scan shift, four-state reset, Vt mix, idle power,
+  floorplan, clock tree and the hand-off test.
+- Release 1.0 (run 09).
 
 Open:
 
-- The die area of the RTL freeze (41,224.5 um2) stands as a goal in the
-  sign-off configuration. It is not yet among the specification's locked
-  limits.
-- The IR drop (2.72% against 3%) holds for the assumed chip grid, M8 every
-  40 um. The chip's real stripe positions need the drop computed again.
-- The sign-off `rtl` check left 1,277 lane registers to 20,000 random cycles
-  instead of a proof, as its own note says.
-- Two mutants survive the default draw: `u_inter_buf.grant_half_q` inverted,
-  which delays an inter credit by a cycle without changing any result, and a
-  stuck bit of the decoder's `slot_have_left`, argued but not proved
-  equivalent. The bars are met with and without the extra gate bench.
-- Setup margin at SS is +21.9 ps and hold at FF +7.0 ps. Every figure that rests
-  on the fakeram timing views is an estimate, because the kit gives those
-  macros a typical view only.
+- Mutant 108 of the sign-off's default draw survives: a block command taken into
+  slot 1 also writes its `have_left` bit into slot 0 of the decoder. It is argued
+  to change no output, but `make mutant-proof` ends undecided, so it is not shown.
+  The mutant bars are met.
+- The sign-off `rtl` check leaves about 1,280 lane registers (`u_lane*.blend_q`) to
+  20,000 random cycles instead of a proof, as its own note says.
+- The IR margin is 0.13 points at the worst feed offset, for the assumed chip grid
+  (M8 every 40 um). A sparser chip grid needs `make ir-offsets` again.
+- Every figure that rests on the fakeram timing views is an estimate, because the
+  kit gives those macros a typical view only.
+- The header acceptance bound of the interface document is met exactly (3 cycles)
+  in every bench run, but no bench case makes the freed buffer half the latest of
+  its three edges, so that part of the bound is stated and not exercised.
