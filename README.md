@@ -73,7 +73,7 @@ Make `build/` a link to a roomy folder first, for example
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and script tests, the four-state check, the flow through placement with its checks, the equivalence proof, the sign-off function checks (lock, design, bench, coverage, mutants), the early sign-off of the placed layout and the scan shift on the placed netlist (about 13 minutes) |
+| `make ci` | the test command: model and script tests, the four-state check, the flow through placement with its checks, the equivalence proof, the sign-off function checks (lock, design, bench, coverage, mutants), the early sign-off of the placed layout, the scan shift on the placed netlist and the hand-off test of the committed views (about 14 minutes) |
 | `bash .ci/run` | installs what `make ci` needs and runs it, as CI does |
 | `make test` | the model and script tests (`pytest tests`) |
 | `make bench`, `make bench-verilator` | every testbench run in the simulator or in Verilator |
@@ -86,10 +86,12 @@ Make `build/` a link to a roomy folder first, for example
 | `make handoff-test` | times two blocks on the committed views in a small top at SS and FF (under a minute) |
 | `make ir-offsets` | the sign-off's IR check with the chip's M8 rows at six offsets (about 30 minutes, 30 GB) |
 | `make mutant-proof` | tries to prove the surviving mutant equivalent to the RTL (ends undecided, see Status) |
-| `make signoff` | every stage to GDS, the views, the project's own checks and the hand-off test, then `signoff run signoff/currant_msu.toml` (log in `build/flow/logs/signoff.log`); add `SIGNOFF_ARGS=--release` for the release bars |
+| `make signoff` | every stage to GDS, the views, the project's own checks and the hand-off test, then `signoff run signoff/currant_msu.toml` (log in `build/flow/logs/signoff.log`); add `SIGNOFF_ARGS=--release` for the release bars, which compare the figures with `runs/signoff.csv`; after a change that moves them, renew that file first with a run of its own under `--record` |
 | `python3 -m model.gen_cases` | regenerates the test cases in `tests/cases/` from the reference model |
 
-A stage of the flow runs again only when the content of its inputs changes.
+A stage of the flow runs again only when the content of its inputs changes. Keep `THREADS=4`:
+the thread count is part of each stage's inputs, and the layout repeats exactly only with the
+same count.
 
 ## RTL freeze
 
