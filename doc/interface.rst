@@ -292,6 +292,9 @@ Result record
      - 23:20
      - ``best_wedge``, 0 to 15
    * - 0
+     - 27:24
+     - ``revision`` of the unit: 0 in release 1.0, 1 in revision 1
+   * - 0
      - 63:60
      - type 9
    * - 1
@@ -302,6 +305,11 @@ Result record
      - ``wedge_cost``, the cost of ``best_wedge`` with ``best_mode``
 
 All other bits are 0. Records leave in the order of the block commands.
+
+The ``revision`` field lets the mode-decision unit and the encoder firmware tell the
+layouts of the unit apart. In release 1.0 bits 27:24 are reserved and always 0. Revision
+1, a metal-only change of release 1.0, sends 1 there in every record. Nothing else at the
+ports differs between the two: every other bit, every handshake and every cycle are the same.
 
 Block processing
 ----------------

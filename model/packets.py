@@ -10,6 +10,9 @@ TYPE_SOURCE = 7
 TYPE_INTER = 8
 TYPE_RESULT = 9
 
+# Revision field of the result record: 0 in release 1.0
+UNIT_REVISION = 0
+
 SIZE_CODES = {8: 0, 16: 1, 32: 2}
 SIZE_OF_CODE = {code: size for size, code in SIZE_CODES.items()}
 
@@ -119,7 +122,7 @@ def inter_block(pixels):
 
 def result_record(tag, size, best_mode, best_wedge, mode_cost, wedge_cost):
     first = header(TYPE_RESULT) | field(tag, 0, 16) | field(SIZE_CODES[size], 16, 2)
-    first |= field(best_mode, 18, 2) | field(best_wedge, 20, 4)
+    first |= field(best_mode, 18, 2) | field(best_wedge, 20, 4) | field(UNIT_REVISION, 24, 4)
     second = field(mode_cost, 0, 25) | field(wedge_cost, 32, 25)
     return [first, second]
 

@@ -260,8 +260,15 @@ def test_writeback_layout():
 
 def test_result_record_layout():
     first, second = packets.result_record(0x1234, 16, 3, 11, (1 << 25) - 1, 5)
-    assert first == (9 << 60) | (11 << 20) | (3 << 18) | (1 << 16) | 0x1234
+    revision = packets.UNIT_REVISION << 24
+    assert first == (9 << 60) | revision | (11 << 20) | (3 << 18) | (1 << 16) | 0x1234
     assert second == (5 << 32) | ((1 << 25) - 1)
+
+
+def test_result_revision():
+    assert packets.UNIT_REVISION in (0, 1)
+    first, _ = packets.result_record(0, 8, 0, 0, 0, 0)
+    assert (first >> 24) & 0xF == packets.UNIT_REVISION
 
 
 # Unit behaviour
