@@ -48,8 +48,13 @@ def main():
         print(f"merge_gds: FAIL no layout for {', '.join(missing[:10])}")
         return 1
 
-    # Write
-    layout.write(args.out)
+    # Write without time stamps
+    # The GDS2 header and every cell carry dates, so two merges of the same layout differ. Zero
+    # dates make the file a function of its inputs alone.
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"merge_gds: wrote {args.out} (top cell {top.name}, {top.child_instances()} instances)")
     return 0
 
