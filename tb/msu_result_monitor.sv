@@ -40,8 +40,17 @@ module msu_result_monitor
     taken = 0;
     records = 0;
     random_state = seed;
-    $display("res: %0d records expected from %s", expected_beats / 2, path);
+    $display("res: %0d records of revision %0d expected from %s", expected_beats / 2, UNIT_REVISION, path);
   endtask
+
+  // Put the unit's revision into beat 0 of an expected record
+  // The case files hold the records of revision 0.
+  function automatic logic [63:0] expected_first(input int beat);
+    logic [63:0] value;
+    value = expected[beat];
+    value[27:24] = UNIT_REVISION;
+    return value;
+  endfunction
 
   // Compare every beat taken
   always @(posedge clk) begin
@@ -49,11 +58,14 @@ module msu_result_monitor
       if (taken >= expected_beats)
         fail($sformatf("res: unexpected beat %h after the %0d expected records", res_data, expected_beats / 2));
       if (taken % 2 == 0) begin
+        if (res_data[27:24] !== UNIT_REVISION)
+          fail($sformatf("res: record %0d carries revision %0d (beat 0 %h), expected revision %0d",
+                         taken / 2, res_data[27:24], res_data, UNIT_REVISION));
         first_beat <= res_data;
       end else begin
-        if (first_beat !== expected[taken - 1] || res_data !== expected[taken]) begin
+        if (first_beat !== expected_first(taken - 1) || res_data !== expected[taken]) begin
           $display("res: record %0d got      %h %h", taken / 2, first_beat, res_data);
-          $display("res: record %0d expected %h %h", taken / 2, expected[taken - 1], expected[taken]);
+          $display("res: record %0d expected %h %h", taken / 2, expected_first(taken - 1), expected[taken]);
           fail($sformatf("res: record %0d differs", taken / 2));
         end
         records <= records + 1;
