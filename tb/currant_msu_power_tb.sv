@@ -91,7 +91,7 @@ module currant_msu_power_tb;
   );
 
   msu_result_monitor result_monitor (
-    .clk (clk), .enable (drivers_on), .stall (1'b0),
+    .clk (clk), .enable (drivers_on), .stall (1'b0), .hold (1'b0), .rush (1'b0),
     .res_valid (res_valid), .res_data (res_data), .res_ready (res_ready),
     .records (res_records), .complete (res_complete)
   );

@@ -26,6 +26,8 @@ module currant_msu_tb;
   int          seed;
   int          stall_option;
   logic        stall = 1'b0;
+  int          hold_option;
+  logic        hold_records = 1'b0;
 
   // Clock and reset
   logic        clk = 1'b0;
@@ -58,6 +60,8 @@ module currant_msu_tb;
   int          cmd_sent, src_sent, inter_sent, wb_sent;
   int          res_records;
   logic        res_complete;
+  logic        res_hold, res_rush;
+  logic        cmd_hold;
   int          cmd_beats = 0;
   int          wb_beats = 0;
 
@@ -112,7 +116,7 @@ module currant_msu_tb;
   );
 
   msu_result_monitor result_monitor (
-    .clk (clk), .enable (monitor_on), .stall (stall),
+    .clk (clk), .enable (monitor_on), .stall (stall), .hold (res_hold), .rush (res_rush),
     .res_valid (res_valid), .res_data (res_data), .res_ready (res_ready),
     .records (res_records), .complete (res_complete)
   );
@@ -178,6 +182,7 @@ module currant_msu_tb;
   int          blocks_taken = 0;
   int          src_packets_taken = 0;
   int          inter_packets_taken = 0;
+  int          results_taken = 0;
 
   // Check one beat against the encoder rule
   task automatic check_encoder_rule();
@@ -216,6 +221,7 @@ module currant_msu_tb;
       blocks_taken <= 0;
       src_packets_taken <= 0;
       inter_packets_taken <= 0;
+      results_taken <= 0;
       cmd_at_boundary <= 1'b1;
       src_at_boundary <= 1'b1;
       inter_at_boundary <= 1'b1;
@@ -336,11 +342,32 @@ module currant_msu_tb;
       blocks_taken <= blocks;
       src_packets_taken <= src_packets;
       inter_packets_taken <= inter_packets;
+      results_taken <= results_done;
     end
   end
 
+  // Let the record of block n-2 come last before the headers of block n
+  // For every even block n from 2 on, the command waits at the port and the record of block
+  // n-2 waits on res until that record shows and both headers of block n are offered. The
+  // command then goes, and the record is taken in the next two cycles, before the unit can take
+  // the headers. Only a command whose gates are open is held, because a writeback that it waits
+  // for may itself wait for the held record.
+  logic half_target;
+  logic half_release;
+
+  assign half_target = hold_records && idle_phase == 2 && cmd_at_boundary
+                    && cmd_data[63:60] == TYPE_BLOCK && cmd_driver.gates_open
+                    && blocks_taken >= 2 && blocks_taken % 2 == 0 && results_taken <= blocks_taken - 2;
+  assign half_release = res_valid && results_taken == blocks_taken - 2
+                     && src_valid && src_at_boundary && src_packets_taken == blocks_taken
+                     && inter_valid && inter_at_boundary && inter_packets_taken == blocks_taken;
+  assign cmd_hold = half_target && !half_release;
+  assign res_hold = half_target && results_taken == blocks_taken - 2;
+  assign res_rush = hold_records && blocks_taken >= 3 && blocks_taken % 2 == 1
+                 && results_taken == blocks_taken - 3;
+
   // Hold streams at packet boundaries around the idle window
-  assign cmd_pause = (idle_phase == 1 && cmd_at_boundary)
+  assign cmd_pause = cmd_hold || (idle_phase == 1 && cmd_at_boundary)
                   || (idle_phase == 0 && cmd_at_boundary && cmd_data[63:60] == TYPE_BLOCK && blocks_taken >= 2);
   assign src_pause = idle_phase < 2 && src_at_boundary && src_packets_taken >= 2;
   assign inter_pause = idle_phase < 2 && inter_at_boundary && inter_packets_taken >= 2;
@@ -629,8 +656,10 @@ module currant_msu_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($value$plusargs("stall=%d", stall_option)) stall = (stall_option != 0);
     else stall = (test_name == "backpressure");
-    $display("test %s, seed %0d, stalls %0s, period %0.3f ns", test_name, seed,
-             stall ? "on" : "off", period_ns);
+    if ($value$plusargs("hold_records=%d", hold_option)) hold_records = (hold_option != 0);
+    else hold_records = (test_name == "backpressure");
+    $display("test %s, seed %0d, stalls %0s, records held %0s, period %0.3f ns", test_name, seed,
+             stall ? "on" : "off", hold_records ? "on" : "off", period_ns);
 
     case (test_name)
       "reset": run_reset();
@@ -645,6 +674,10 @@ module currant_msu_tb;
     endcase
 
     $display("cycle %0d: %0d blocks done", cycle, blocks);
+
+    // Fail a run that held records if no header waited for its half
+    if (port_checker.report_binding() == 0 && hold_records)
+      fail("the run holds records, but no src or inter header was taken last after the record that frees its half");
     $display("BENCH PASS");
     $finish;
   end

@@ -90,7 +90,7 @@ module currant_msu_xcheck_tb;
   );
 
   msu_result_monitor result_monitor (
-    .clk (clk), .enable (drivers_on), .stall (1'b0),
+    .clk (clk), .enable (drivers_on), .stall (1'b0), .hold (1'b0), .rush (1'b0),
     .res_valid (res_valid), .res_data (res_data), .res_ready (monitor_ready),
     .records (res_records), .complete (res_complete)
   );

@@ -97,6 +97,16 @@ module msu_port_checker
   logic [1:0] header_valids;
   logic [1:0] header_readies;
 
+  // Binding edges of the headers taken in the run, kept through resets
+  // The fourth kind counts headers taken before the record that frees their half by rule.
+  localparam int BIND_COMMAND = 0;
+  localparam int BIND_OFFERED = 1;
+  localparam int BIND_HALF = 2;
+  localparam int BIND_AHEAD = 3;
+
+  int         bind_count [4] = '{0, 0, 0, 0};
+  longint     bind_worst [4] = '{0, 0, 0, 0};
+
   assign header_valids = {inter_valid, src_valid};
   assign header_readies = {inter_ready, src_ready};
 
@@ -112,6 +122,45 @@ module msu_port_checker
       if (record_edge[block - 2] > latest) latest = record_edge[block - 2];
     end
     return latest;
+  endfunction
+
+  // Find which edge a header taken now waited for
+  // A tie goes to the command or the offer, so that the half counts only when it came last.
+  function automatic int binding_edge(input int stream, output longint latest);
+    int block;
+    block = packets[stream];
+    latest = command_edge[block];
+    if (offered_edge[stream] > latest) begin
+      latest = offered_edge[stream];
+      binding_edge = BIND_OFFERED;
+    end else begin
+      binding_edge = BIND_COMMAND;
+    end
+    if (block >= 2) begin
+      if (records < block - 1) return BIND_AHEAD;
+      if (record_edge[block - 2] > latest) begin
+        latest = record_edge[block - 2];
+        binding_edge = BIND_HALF;
+      end
+    end
+  endfunction
+
+  // Count one header taken
+  task automatic count_binding(input int stream);
+    int     kind;
+    longint latest;
+    kind = binding_edge(stream, latest);
+    bind_count[kind]++;
+    if (kind != BIND_AHEAD && edge_number - latest > bind_worst[kind]) bind_worst[kind] = edge_number - latest;
+  endtask
+
+  // Print the binding edges of the run and return how often the half bound
+  function automatic int report_binding();
+    $display("header bound: %0d headers, taken last after the command %0d (at most %0d cycles after it), after the offer %0d (%0d), after the freed half %0d (%0d), before the record that frees the half %0d",
+             bind_count[BIND_COMMAND] + bind_count[BIND_OFFERED] + bind_count[BIND_HALF] + bind_count[BIND_AHEAD],
+             bind_count[BIND_COMMAND], bind_worst[BIND_COMMAND], bind_count[BIND_OFFERED], bind_worst[BIND_OFFERED],
+             bind_count[BIND_HALF], bind_worst[BIND_HALF], bind_count[BIND_AHEAD]);
+    return bind_count[BIND_HALF];
   endfunction
 
   always @(posedge clk) begin
@@ -182,6 +231,7 @@ module msu_port_checker
             if (packets[stream] >= blocks)
               fail($sformatf("%s header taken at cycle %0d before the command of block %0d",
                              names[stream + 1], edge_number, packets[stream]));
+            if (armed) count_binding(stream);
             beats_left[stream] = size_pixels(command_size[packets[stream]]) ** 2 / 8;
             offered_edge[stream] = -1;
           end

@@ -7,6 +7,8 @@ module msu_result_monitor
   input  logic        clk,
   input  logic        enable,
   input  logic        stall,
+  input  logic        hold,
+  input  logic        rush,
   input  logic        res_valid,
   input  logic [63:0] res_data,
   output logic        res_ready,
@@ -21,7 +23,8 @@ module msu_result_monitor
   logic [31:0] random_state = 32'd1;
   logic        stalled = 1'b0;
 
-  assign res_ready = !stalled;
+  // Drop res_ready while held, and raise it while rushed
+  assign res_ready = rush || (!stalled && !hold);
   assign complete = (taken >= expected_beats);
 
   // Load the expected results and rewind
