@@ -57,8 +57,8 @@ are rebuilt by make, and the release record gives their sha256.
        block's own timing reads them, the reference for the hand-off test
 
 ``make handoff-test`` reads the abstract and the timing models into OpenROAD as a chip
-would, builds a top with two blocks and a register on every port, and times it at SS
-and FF. It checks that every port group leaves the chip its budget and that the
+would, builds a top with two blocks and a register on every port, and times it at SS,
+TT and FF. It checks that every port group leaves the chip its budget and that the
 models' latency and port arcs agree with the block's own timing.
 
 Placement in the core

@@ -5,14 +5,23 @@ VIEWS_WORK = $(FLOW_DIR)/views_work
 VIEW_CORNERS = ss tt ff
 views_finish = $(PYTHON) scripts/views_finish.py
 
-.PHONY: views views-commit handoff-test
+.PHONY: views views-build views-commit handoff-test
 
 view_model = $(call run_stage,7_3_views_$(1),flow/views.tcl $(flow_common),7_2_views_sdc_func,TIMING_CORNERS=$(1) $(call pnr_command,flow/views.tcl),views_work/currant_msu_$(1).lib)
 view_ports = $(call run_stage,7_4_views_ports_$(1),flow/views_ports.tcl $(FUNC_SDC) $(flow_common),6_final,TIMING_CORNERS=$(1) $(call pnr_command,flow/views_ports.tcl),views/currant_msu_func_$(1)_ports.tsv)
 
 # Views of the final layout
-# Each Liberty model and each port report is written in a session of its own corner.
 views: final
+	@$(MAKE) --no-print-directory views-build
+
+# Views of the layout in FLOW_DIR
+# Only 6_final.odb and 6_final.key are read, so a folder that holds nothing but a final layout
+# (a metal-only revision) gets its views without the flow. Each Liberty model and each port
+# report is written in a session of its own corner.
+views-build:
+	@for file in 6_final.odb 6_final.key; do \
+	    test -s $(FLOW_DIR)/$$file || { echo "views-build: FAIL, no $(FLOW_DIR)/$$file"; exit 1; }; \
+	done
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(call run_stage,7_1_views_abstract,flow/views_abstract.tcl $(flow_common),6_final,$(call pnr_command,flow/views_abstract.tcl),views_work/currant_msu.v)
 	$(call run_stage,7_2_views_sdc_func,flow/views_sdc.tcl $(FUNC_SDC) $(flow_common),6_final,MODE=func TIMING_CORNERS='ss tt ff' $(call pnr_command,flow/views_sdc.tcl),views/currant_msu_func.sdc)
@@ -39,30 +48,49 @@ views: final
 	@ls -l $(VIEWS_DIR)
 
 # Copy the reviewable views into the repository
-# The netlist and the SPEF stay in the build folder, because each is several megabytes.
+# The netlist and the SPEF stay in the build folder, because each is several megabytes. Release
+# 1.0 commits into views/ after the whole flow. A folder with only a final layout takes
+# VIEWS_MAKE=views-build, as in
+#   make views-commit FLOW_DIR=build/eco VIEWS_MAKE=views-build VIEWS_COMMIT_DIR=views/rev1
+VIEWS_COMMIT_DIR ?= views
+VIEWS_MAKE ?= views
 committed_views = currant_msu.lef $(foreach corner,$(VIEW_CORNERS),currant_msu_$(corner).lib currant_msu_func_$(corner)_ports.tsv) \
     currant_msu_func.sdc currant_msu_shift.sdc currant_msu_scan.json
-views-commit: views
-	@mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(committed_views)) views/
-	@echo "views-commit: copied $(words $(committed_views)) views into views/"
+views-commit: $(VIEWS_MAKE)
+	@mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(committed_views)) $(VIEWS_COMMIT_DIR)/
+	@echo "views-commit: copied $(words $(committed_views)) views from $(VIEWS_DIR) into $(VIEWS_COMMIT_DIR)/"
 
 # Hand-off test
-# A top with two blocks and a register on every port is timed on the views, one corner a session.
-HANDOFF_VIEWS ?= views
-HANDOFF_CORNERS ?= ss ff
+# A top with two blocks and a register on every port is timed on each set of views, one corner
+# a session. HANDOFF_VIEWS, as the sign-off target gives it, names a single set.
+HANDOFF_SETS ?= $(or $(HANDOFF_VIEWS),views)
+HANDOFF_CORNERS ?= ss tt ff
 HANDOFF_FAULT ?=
 HANDOFF_DIR ?= build/handoff_test
 handoff_sta = openroad -no_init -no_splash -threads $(THREADS) -exit
 handoff-test:
-	@mkdir -p $(HANDOFF_DIR)
-	@status=0; \
-	for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_CORNER=$$corner HANDOFF_FAULT='$(HANDOFF_FAULT)' HANDOFF_DIR=$(HANDOFF_DIR) \
-	        $(handoff_sta) scripts/handoff_test.tcl 2>&1 | tee $(HANDOFF_DIR)/$$corner.log | grep -E '^handoff:'; \
-	    grep -q '^handoff: [A-Z]* passed all' $(HANDOFF_DIR)/$$corner.log || status=1; \
+	@test -n '$(strip $(HANDOFF_SETS))' -a -n '$(strip $(HANDOFF_CORNERS))' || \
+	    { echo "handoff: FAIL, no view set or no corner to test"; exit 1; }
+	@status=0; summary=; passed_all=0; failed_all=0; broken=0; \
+	for set in $(HANDOFF_SETS); do \
+	    work=$(HANDOFF_DIR)/$$(echo $$set | tr / _); \
+	    mkdir -p $$work; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        log=$$work/$$corner.log; \
+	        HANDOFF_VIEWS=$$set HANDOFF_CORNER=$$corner HANDOFF_FAULT='$(HANDOFF_FAULT)' HANDOFF_DIR=$$work \
+	            $(handoff_sta) scripts/handoff_test.tcl 2>&1 | tee $$log | grep -E '^handoff:'; \
+	        passed=$$(grep -c '^handoff: PASS ' $$log); \
+	        failed=$$(grep -c '^handoff: FAIL ' $$log); \
+	        if grep -q '^handoff: .* passed all [0-9]* items$$' $$log; then verdict=pass; \
+	        elif grep -q '^handoff: .* failed [0-9]* of [0-9]* items$$' $$log; then verdict=FAIL; status=1; \
+	        else verdict="FAIL, no verdict, see $$log"; broken=$$((broken + 1)); status=1; fi; \
+	        summary="$$summary$$(printf '\nhandoff:   %s at %s: %d passed, %d failed, %s' \
+	            $$set $$(echo $$corner | tr a-z A-Z) $$passed $$failed "$$verdict")"; \
+	        passed_all=$$((passed_all + passed)); \
+	        failed_all=$$((failed_all + failed)); \
+	    done; \
 	done; \
-	passed=$$(cat $(addprefix $(HANDOFF_DIR)/,$(addsuffix .log,$(HANDOFF_CORNERS))) | grep -c '^handoff: PASS '); \
-	failed=$$(cat $(addprefix $(HANDOFF_DIR)/,$(addsuffix .log,$(HANDOFF_CORNERS))) | grep -c '^handoff: FAIL '); \
-	echo "handoff: $$passed passed, $$failed failed"; \
+	echo "handoff: items by view set and corner$$summary"; \
+	echo "handoff: $$passed_all passed, $$failed_all failed, $$broken sessions without a verdict"; \
 	exit $$status

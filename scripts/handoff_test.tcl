@@ -44,10 +44,10 @@ proc judge {ok text} {
 proc finish {} {
     set total [expr {$::passed + $::failed}]
     if {$::failed} {
-        say "[string toupper $::corner] failed $::failed of $total items"
+        say "$::views at [string toupper $::corner] failed $::failed of $total items"
         exit 1
     }
-    say "[string toupper $::corner] passed all $total items"
+    say "$::views at [string toupper $::corner] passed all $total items"
     exit 0
 }
 proc stop {text} {
@@ -84,6 +84,9 @@ proc listed {items {prefix ""}} {
 
 # Check the inputs
 file mkdir $work
+if {![file isdirectory $views]} {
+    stop "the view folder $views is missing"
+}
 set lef $views/currant_msu.lef
 set liberty $views/currant_msu_$corner.lib
 set sdc $views/currant_msu_func.sdc
@@ -131,15 +134,41 @@ if {$fault ne ""} {
         write_text $lef "[string range $text 0 $start-1][string range $text $end+[string length "  END $pin\n"] end]"
     } else {
         set donor_corner [dict get {ss ff ff ss tt ss} $corner]
+        set donor_path $views/currant_msu_$donor_corner.lib
+        if {![file isfile $donor_path]} {
+            stop "fault $fault: input $donor_path is missing"
+        }
         set text [read_text $liberty]
-        set donor [read_text $views/currant_msu_$donor_corner.lib]
+        set donor [read_text $donor_path]
         set here [pin_group $text $pin]
         set there [pin_group $donor $pin]
         if {![llength $here] || ![llength $there]} {
             stop "fault $fault: no pin $pin in both models"
         }
+        set group [string range $donor {*}$there]
+
+        # Bring the donor's table templates along
+        # Each model numbers its own templates, so a donor table keeps its axes only under a
+        # template copied from the donor and renamed.
+        set templates {}
+        set renames {}
+        foreach {match name} [regexp -all -inline {\w+\((\w+)\)\s*\{} $group] {
+            if {[dict exists $renames ($name)]} {
+                continue
+            }
+            if {![regexp "lu_table_template\\($name\\)\\s*\\{\[^\}\]*\\}" $donor template]} {
+                stop "fault $fault: no template $name in $donor_path"
+            }
+            dict set renames ($name) (donor_$name)
+            append templates "  [string map [list ($name) (donor_$name)] $template]\n"
+        }
+        set group [string map $renames $group]
+        set first [string first "  lu_table_template(" $text]
+        if {$first < 0} {
+            stop "fault $fault: no table template in $liberty"
+        }
         set liberty $work/faulty_$corner.lib
-        write_text $liberty "[string range $text 0 [lindex $here 0]-1][string range $donor {*}$there][string range $text [lindex $here 1]+1 end]"
+        write_text $liberty "[string range $text 0 $first-1]$templates[string range $text $first [lindex $here 0]-1]$group[string range $text [lindex $here 1]+1 end]"
     }
     say "planted $fault: [lrange $found 3 end]"
 }
