@@ -147,10 +147,14 @@ vt-mix: final
 	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_3_detail_place.def $(FLOW_DIR)/6_final.def
 
 # Layout picture
-layout-picture: final
-	PICTURE=$(abspath $(FLOW_DIR))/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
-	pngquant 32 --speed 1 --force --output doc/layout.png $(FLOW_DIR)/layout.png
-	@echo "layout-picture: wrote doc/layout.png ($$(stat -c %s doc/layout.png) bytes)"
+# The picture reads the layout in FLOW_DIR as it stands and runs no flow stage, so it can draw
+# any routed layout. PICTURE_HIGHLIGHT may name a JSON file of cells and nets to stand out.
+PICTURE_OUT ?= doc/layout.png
+layout-picture:
+	$(PYTHON_EXE) flow/picture.py --def $(FLOW_DIR)/6_final.def --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) \
+	    --out $(PICTURE_OUT)
+	pngquant 32 --speed 1 --force --ext .png $(PICTURE_OUT)
+	@echo "layout-picture: wrote $(PICTURE_OUT) ($$(stat -c %s $(PICTURE_OUT)) bytes)"
 
 versions:
 	@$(tool_versions)
