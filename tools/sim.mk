@@ -12,8 +12,9 @@ BENCH_THREADS ?= 4
 # tb/bench.f binds a monitor into that cell, and +watch_gates makes a run fail without it.
 BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RTL ?= rtl/files.f
-BENCH_FILES := -f $(BENCH_RTL) -f rtl/models.f -v $(BENCH_CELLS) -f tb/bench.f
-BENCH_SOURCES := $(shell cat $(BENCH_RTL) rtl/models.f tb/bench.f 2>/dev/null | grep -v '^\s*[-+/]')
+BENCH_TB ?= tb/bench.f
+BENCH_FILES := -f $(BENCH_RTL) -f rtl/models.f -v $(BENCH_CELLS) -f $(BENCH_TB)
+BENCH_SOURCES := $(shell cat $(BENCH_RTL) rtl/models.f $(BENCH_TB) 2>/dev/null | grep -v '^\s*[-+/]')
 
 VERILATOR ?= verilator
 POPPY ?= poppy
@@ -77,11 +78,12 @@ XCHECK_TOP ?= currant_msu_xcheck_tb
 XCHECK_CASE ?= record
 XCHECK_RESET_EDGES ?= 1
 XCHECK_RTL ?= rtl/files.f
-XCHECK_FILES = -f $(XCHECK_RTL) -f rtl/models.f -v $(BENCH_CELLS) -f tb/xcheck.f
+XCHECK_TB ?= tb/xcheck.f
+XCHECK_FILES = -f $(XCHECK_RTL) -f rtl/models.f -v $(BENCH_CELLS) -f $(XCHECK_TB)
 
 .PHONY: xcheck
 
-xcheck: $(BENCH_SOURCES) tb/xcheck.f
+xcheck: $(BENCH_SOURCES) $(XCHECK_TB)
 	@mkdir -p $(XCHECK_DIR)
 	@passed=0; failed=0; \
 	log=$(XCHECK_DIR)/xcheck.log; \
