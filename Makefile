@@ -6,6 +6,7 @@ include tools/mutant_proof.mk
 -include tools/sim.mk
 include scripts/checks.mk
 include flow/views.mk
+include flow/eco.mk
 
 FLOW_DIR ?= build/flow
 export RESULTS_DIR = $(abspath $(FLOW_DIR))
@@ -14,7 +15,7 @@ LOG_DIR = $(FLOW_DIR)/logs
 PYTHON ?= python3
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan global-place place cts route eco vt-recovery final gds clock-report clock-check signoff ci-flow check-floorplan vt-mix layout-picture clean-flow versions
+.PHONY: synth floorplan global-place place cts route eco vt-recovery final gds clock-report clock-report-only clock-check signoff ci-flow check-floorplan vt-mix layout-picture clean-flow versions
 
 # Stage keys
 # A stage runs again only when the hash of its inputs changes: the content of its own files,
@@ -112,6 +113,10 @@ merge_gds_command = $(PYTHON_EXE) flow/merge_gds.py --def $(FLOW_DIR)/6_final.de
 # Clock tree report at every corner
 CLOCK_STAGE ?= 6_final
 clock-report: final
+	$(MAKE) --no-print-directory clock-report-only
+
+clock-report-only:
+	@mkdir -p $(LOG_DIR)
 	@for corner in ss ff tt; do \
 	    CLOCK_STAGE=$(CLOCK_STAGE) TIMING_CORNERS=$$corner $(call pnr_command,scripts/clock_tree.tcl) \
 	        > $(LOG_DIR)/clock_tree_$$corner.log 2>&1 || { grep 'clock_tree:' $(LOG_DIR)/clock_tree_$$corner.log; exit 1; }; \
@@ -125,14 +130,20 @@ clock-check:
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) TIMING_CORNERS=ss $(call pnr_command,scripts/clock_tree.tcl)
 
 # Sign-off
-# Every stage is rebuilt as its inputs require, the project's own checks run first, and the
-# sign-off log goes to a file, so that the target can run in the background.
+# Release 1.0 and its revision 1 ECO are rebuilt as their inputs require, the project's own checks
+# of both run first, and then the sign-off of each. The logs go to files, so that the target can
+# run in the background.
 SIGNOFF_ARGS ?=
-signoff: gds clock-report scan-shift idle-power xcheck views
-	$(MAKE) --no-print-directory check-final-vt-mix check-final-floorplan handoff-test HANDOFF_VIEWS=$(VIEWS_DIR)
-	@echo "signoff: running, log in $(LOG_DIR)/signoff.log"
-	@signoff run signoff/currant_msu.toml $(SIGNOFF_ARGS) < /dev/null > $(LOG_DIR)/signoff.log 2>&1; status=$$?; \
-	    tail -n 1 $(LOG_DIR)/signoff.log; exit $$status
+signoff: gds clock-report scan-shift idle-power xcheck views eco-checks
+	$(MAKE) --no-print-directory check-final-vt-mix check-final-floorplan
+	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(VIEWS_DIR) $(ECO_DIR)/views"
+	@echo "signoff: running release 1.0, log in $(LOG_DIR)/signoff.log"
+	@signoff run signoff/currant_msu.toml $(SIGNOFF_ARGS) < /dev/null > $(LOG_DIR)/signoff.log 2>&1; release=$$?; \
+	    echo "signoff: release 1.0: $$(tail -n 1 $(LOG_DIR)/signoff.log)"; \
+	    echo "signoff: running revision 1, log in $(LOG_DIR)/signoff_eco.log"; \
+	    signoff run signoff/currant_msu_eco.toml $(SIGNOFF_ARGS) < /dev/null > $(LOG_DIR)/signoff_eco.log 2>&1; eco=$$?; \
+	    echo "signoff: revision 1: $$(tail -n 1 $(LOG_DIR)/signoff_eco.log)"; \
+	    [ $$release -eq 0 ] && [ $$eco -eq 0 ]
 
 # Continuous integration part
 ci-flow: global-place
