@@ -63,8 +63,9 @@ views-commit: $(VIEWS_MAKE)
 
 # Hand-off test
 # A top with two blocks and a register on every port is timed on each set of views, one corner
-# a session. HANDOFF_VIEWS, as the sign-off target gives it, names a single set.
-HANDOFF_SETS ?= $(or $(HANDOFF_VIEWS),views)
+# a session: release 1.0's in views/ and revision 1's in views/rev1. HANDOFF_VIEWS names a
+# single set.
+HANDOFF_SETS ?= $(or $(HANDOFF_VIEWS),views views/rev1)
 HANDOFF_CORNERS ?= ss tt ff
 HANDOFF_FAULT ?=
 HANDOFF_DIR ?= build/handoff_test
