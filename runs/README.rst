@@ -99,8 +99,18 @@ DRC counts the router checker's markers on the final layout.
      - 0
      - 10,618
 
-``signoff.csv`` holds the main figures of the release layout, written by the sign-off command with
-``--record`` in run 09. Later runs are compared with it.
+   * - `10_eco_rev1 <10_eco_rev1.rst>`_
+     - metal-only ECO of release 1.0 to GDS, SIGNOFF PASS of ``currant_msu-eco``
+     - +19.5
+     - 0.0
+     - +9.2
+     - 0
+     - 0
+     - 10,618
+
+``signoff.csv`` holds the main figures of both layouts, written by the sign-off command with
+``--record``: release 1.0's rows (``currant_msu``) in run 09 and revision 1's
+(``currant_msu-eco``) in run 10. Later runs are compared with it.
 
 Run a placement yourself with ``make place``. The timing summary is printed at
 the end and the paths are in ``build/flow/reports/3_4_timing.rpt``.

@@ -17,3 +17,21 @@ currant_msu,setup_slack_ns,0.01952
 currant_msu,synth_cells,63101
 currant_msu,timed_endpoints,59887
 currant_msu,wire_length_um,531808
+currant_msu-eco,bench_cycles_16x16,174
+currant_msu-eco,bench_cycles_32x32,655
+currant_msu-eco,bench_cycles_mixed,441.4
+currant_msu-eco,bench_idle_end_ns,3394
+currant_msu-eco,bench_idle_start_ns,1394
+currant_msu-eco,bench_neighbor_loop_cycles,7
+currant_msu-eco,cell_area_um2,10617.7
+currant_msu-eco,core_area_um2,39452.8
+currant_msu-eco,die_area_um2,41224.5
+currant_msu-eco,excepted_endpoints,0
+currant_msu-eco,exceptions,1
+currant_msu-eco,hold_slack_ns,0.009184
+currant_msu-eco,period_ns,1
+currant_msu-eco,power_mw,77.9091
+currant_msu-eco,setup_slack_ns,0.01952
+currant_msu-eco,synth_cells,63235
+currant_msu-eco,timed_endpoints,59887
+currant_msu-eco,wire_length_um,531891
