@@ -241,3 +241,74 @@ Each row names the run that closes it.
      - Hold at FF must stay at least +6 ps, and the integration notes give the
        margin that the block leaves.
      - sign-off ``slack``, run 09
+
+Release 1.0 review
+------------------
+
+Release 1.0 was read again, and rebuilt from a clean checkout, before the
+metal-only revision 1. Each row names the run that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The flow SDC says that the sign-off holds ``scan_en`` by case analysis
+       in each mode, but since run 08 the ``shift`` mode leaves it free and
+       times it.
+     - minor
+     - The comment now says that ``func`` holds it low and ``shift`` times it
+       against the tester's 2 ns budget. The rebuilt release layout is
+       unchanged (same DEF sha256).
+     - ``make eco-start``, run 10
+   * - G2
+     - The hand-off test times SS and FF only, so nothing reads the TT Liberty
+       model that the views deliver.
+     - moderate
+     - The test times SS, TT and FF, on release 1.0's views and on revision
+       1's. At TT the model's clock latency is within 3.5 ps of the block's
+       own and every port arc within 2.0 ps on the unsafe side.
+     - ``make handoff-test``, run 10 and run 11
+   * - G3
+     - The layout picture is dominated by the 136 M7 supply straps, so the
+       units, the macros and the port edges cannot be told apart.
+     - minor
+     - ``flow/picture.py`` colours the cells by unit (unnamed cells by a vote
+       of their neighbours on shared nets), outlines the macros and spare
+       clusters, leaves the straps out and, for revision 1, marks the ECO's
+       cells and nets.
+     - ``doc/layout.png``, ``doc/layout_rev1.png``, run 10
+   * - G4
+     - No bench case makes the freed buffer half the binding edge of the
+       header acceptance bound.
+     - moderate
+     - The ``backpressure`` run holds the record of block n-2 until block n's
+       command and headers are offered, so that the freed half binds four
+       times, and it fails if it never does. A design that frees the half a
+       cycle after the record is taken (``tests/cases/mutants/200_*``) fails
+       the bound in nine runs, and its on-time control passes all twelve.
+     - ``make bench``, run 10
+   * - G5
+     - The ``slot_have_left`` mutant (108) is undecided after 1,800 s of a
+       whole-unit proof.
+     - minor
+     - The decoder alone differs at its own output ``slot_have_left[0]`` (9 s),
+       so it cannot be proved there. The decoder with the neighbor registers
+       differs after 35 s only for an input sequence that the unit never
+       produces (a release with no block owned). With the sequencer, skids and
+       reset added, the proof is undecided after 1,352 s. The mutant stays a
+       listed survivor.
+     - ``make mutant-proof-decoder``, ``make mutant-proof-pair``, run 10
+   * - G6
+     - The GDS carries the date of its writing, so no rebuild reproduces the
+       release record's GDS sha256.
+     - moderate
+     - The GDS is written without time stamps. The same DEF now gives the
+       same GDS bytes, and release 1.1's record gives both layouts' GDS
+       hashes from the clean checkout.
+     - ``make gds``, run 11

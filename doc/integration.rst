@@ -56,6 +56,9 @@ are rebuilt by make, and the release record gives their sha256.
      - ``flow/views_ports.tcl``: each port's setup, hold and output figures as the
        block's own timing reads them, the reference for the hand-off test
 
+Revision 1, the metal-only ECO of release 1.0, has the same views in ``views/rev1`` and
+``build/eco/``, made by the same scripts from the ECO's layout (``make eco-checks``).
+
 ``make handoff-test`` reads the abstract and the timing models into OpenROAD as a chip
 would, builds a top with two blocks and a register on every port, and times it at SS,
 TT and FF. It checks that every port group leaves the chip its budget and that the
@@ -230,6 +233,33 @@ included, is tied low through the cluster's TIELOx1 on the net ``spare_cCC_rRR_l
 every output is open. The instances are named ``spare_cCC_rRR_CELL_N`` after their
 column and row on the grid. The layout picture in the README marks them. A spare flop
 that is put to use is on no scan chain.
+
+Revision 1
+----------
+
+Revision 1 differs from release 1.0 in one field at the ports: bits 27:24 of a result
+record's first beat carry the unit's revision, 1 here and 0 in release 1.0. Every other bit,
+every handshake and every cycle are the same. Your mode-decision unit and firmware can read
+the field to tell the two apart.
+
+The change is metal-only. Revision 1 has release 1.0's cells in release 1.0's places, its
+pins, outline, clock tree and scan chains, and its M5, M6 and M7 wires and V4 to V6 vias. Only
+M1 to M4 and the vias V1 to V3 differ, on nine nets around three spare cells in the south-east
+of the block, so a mask set for revision 1 reuses every base-layer mask and the masks from V4
+up. Release 1.0's and revision 1's views differ as follows:
+
+- The abstract has the same size and the same 351 pins on the same layers. Its M3 and M4
+  obstructions differ where the ECO's wires run, and its M5 to M7 obstructions are the same.
+- The port timing differs where the ECO's nets run beside the result port's logic. At SS
+  ``res_ready`` needs 7.1 ps more setup, ``rst_n`` 3.5 ps more, and ``res_data[5]`` leaves
+  6.3 ps later (5.0, 5.0 and 3.9 ps at TT, 3.8, 3.8 and 2.6 ps at FF). Every other port
+  moves by at most 0.93 ps. The timing models follow, every budget still holds, and the
+  hand-off test passes on both revisions' views.
+- The SDCs and the scan description are the same.
+
+The ECO used three spare cells, a BUFx2 and a NAND2x1 of cluster ``spare_c10_r03`` and a
+NAND2x1 of ``spare_c11_r02``. The other 1,051 spare cells stay as delivered, tied low, and
+every cluster still has its DFFHQNx1.
 
 Modes and constraints
 ---------------------

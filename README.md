@@ -9,9 +9,10 @@ best smooth mode and the best of the 16 wedges. It is hardened flat on ASAP7 at
 
 ![Currant-MSU layout](doc/layout.png)
 
-The picture shows the final layout of release 1.0 (`make layout-picture`): the RAMs
-hatched, standard cells grey, the M7 supply straps and signal wires in pink, and the 62
-spare-cell clusters in olive.
+The picture shows release 1.0's final layout (`make layout-picture`): standard cells
+coloured by unit, the eight RAMs with their names, the 62 spare-cell clusters framed in
+white, and the supply straps left out. [doc/layout_rev1.png](doc/layout_rev1.png) shows
+revision 1 with its three ECO cells and nine changed nets marked.
 
 ## Documents
 
@@ -21,12 +22,27 @@ spare-cell clusters in olive.
 | [doc/interface.rst](doc/interface.rst) | ports, packets, ordering, reset and timing rules |
 | [doc/integration.rst](doc/integration.rst) | how to place, connect and constrain the block |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the runs that show them |
-| [doc/release_notes.rst](doc/release_notes.rst) | what release 1.0 contains, its known limits, how to rebuild it |
+| [doc/release_notes.rst](doc/release_notes.rst) | what releases 1.0 and 1.1 contain, their known limits, how to rebuild them |
 | [runs/README.rst](runs/README.rst) | the flow runs and what each decided |
 | [tests/cases/README.rst](tests/cases/README.rst) | the generated test cases |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which step each runs |
 
+## Releases
+
+| Release | What it is | Layout | Signed off |
+|---|---|---|---|
+| 1.0 | the first hard macro | `make gds`, `build/flow/` | commit `9d77efb`, run 09 |
+| 1.1 | release 1.0 and its metal-only revision 1, which sends the unit's revision (1) in bits 27:24 of each result record | `make eco-rev1`, `build/eco/` | revision 1 by run 10; the release from a clean checkout is run 11 |
+
+Revision 1 is an ECO on release 1.0's routed layout, so the release 1.0 RTL and flow stay
+as they are and `make` still rebuilds release 1.0's DEF byte for byte. The RTL, bench and
+model change is [eco/rev1.patch](eco/rev1.patch), which make applies to a copy in
+`build/eco/src`. The ECO joins three spare gates and reroutes nine nets on M1 to M4 only,
+so a revision 1 mask set reuses the base layers and every mask from V4 up.
+
 ## Targets and results
+
+### Release 1.0
 
 Currant-MSU **release 1.0** is signed off at commit `9d77efb`. In a clean checkout,
 `make signoff` rebuilt every stage, the hand-off views and the project's own checks, all of
@@ -56,9 +72,29 @@ and its known limits.
 | static IR drop | at most 3% a rail, at any offset of the chip's M8 | VDD 2.87% (20.1 mV), VSS 1.12% at the worst offset (24 um); over six offsets at most 2.87% VDD, 2.58% VSS | sign-off, run 09; `make ir-offsets`, run 08 |
 | scan | 8 chains within one flop, shift works | 1,435 to 1,436 flops, every chain passes flush and pattern | `make scan-shift`, run 09 |
 | four-state reset | no unknown control output after reset | passes with a one-edge reset | `make xcheck`, run 09 |
-| hand-off views | read by a chip top, budgets met | 106 of 106 items at SS and FF; the models' latency within 3.7 ps and port arcs within 3.3 ps of the block's own timing, but `res_ready` hold 8.7 ps to the safe side | `make handoff-test`, run 09 |
+| hand-off views | read by a chip top, budgets met | 106 of 106 items at SS and FF; the models' latency within 3.7 ps and port arcs within 3.3 ps of the block's own timing, but `res_ready` hold 8.7 ps to the safe side; at TT too since run 10 (latency within 3.5 ps, arcs within 2.0 ps) | `make handoff-test`, run 09 and run 10 |
 | coverage | 90% lines and branches | 100% and 100% | sign-off, run 09 |
 | mutants | 85% of all, 70% of control | 93.3% and 90.0% at the release, where the extra gate bench does not count (28 of 30, 18 of 20) | sign-off, run 09 |
+
+### Revision 1
+
+Revision 1 has its own sign-off configuration, `signoff/currant_msu_eco.toml`, with the same
+locked limits, the frozen layers and cells, and its own goals. `signoff run` gave SIGNOFF PASS
+(31 checks passed, antenna and levels not applicable) on the layout of `make eco-rev1` at
+commit `3af413e` (run 10). Every release 1.0 figure above that the ECO could move came out the
+same, and the goals of the ECO are met:
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| cells added, removed, moved or resized | 0 | 0, 0, 0, 0 | sign-off `frozen`, run 10 |
+| nets rerouted | at most 9 (the cone's three read nets, old D net, three new nets, two tie nets) | 9 | sign-off `frozen`, run 10 |
+| held masks | M5 to M7 and V4 to V6 unchanged | unchanged; M1 to M4 and V1 to V3 change on the nine nets | sign-off `frozen`, `scripts/eco_layers.py`, run 10 |
+| setup, `func`, SS | at least +17.5 ps (release 1.0 less 2 ps) | +19.5 ps | sign-off, run 10 |
+| hold, `func`, FF | at least +7.2 ps (release 1.0 less 2 ps) and +6 ps | +9.2 ps | sign-off, run 10 |
+| equivalence | ECO netlist equal to the patched RTL's synthesis | proved | sign-off `equiv`, run 10 |
+| revision field | 1 in every record | every record of the 12 bench runs, RTL and netlist | sign-off `bench`, `gatesim`, run 10 |
+| the project's checks | as release 1.0 | scan shift, four-state, idle power (6.3%), clock tree, floorplan, Vt mix pass | `make eco-checks`, run 10 |
+| hand-off views | read by a chip top, budgets met | 318 of 318 items, both revisions at SS, TT and FF | `make handoff-test`, run 10 |
 
 ## Running it
 
@@ -80,13 +116,15 @@ Make `build/` a link to a roomy folder first, for example
 | `make xcheck` | four-state run from an unknown state; no control output may be unknown after reset |
 | `make place` | synthesis through detailed placement, with timing at SS and FF |
 | `make equiv` | proves the stitched placement netlist equal to the RTL, scan held off |
-| `make gds` | every stage to the final layout and the merged GDS |
+| `make gds` | every stage to the final layout and the merged GDS, written without time stamps so that the same DEF gives the same bytes |
 | `make scan-shift`, `make idle-power`, `make clock-report` | the project's own checks of the final layout |
 | `make views` | the hand-off views of the final layout into `build/flow/views/`; `make views-commit` copies the reviewable ones into `views/` |
-| `make handoff-test` | times two blocks on the committed views in a small top at SS and FF (under a minute) |
+| `make handoff-test` | times two blocks on the committed views of both revisions in a small top at SS, TT and FF (under two minutes) |
+| `make eco-rev1` | release 1.0's layout, then revision 1: checks the release DEF's sha256, patches a copy of the sources, synthesizes it, plans the change from spare gates, routes it and writes `build/eco/` |
+| `make eco-checks` | revision 1's views and the project's own checks of its layout |
 | `make ir-offsets` | the sign-off's IR check with the chip's M8 rows at six offsets (about 30 minutes, 30 GB) |
-| `make mutant-proof` | tries to prove the surviving mutant equivalent to the RTL (ends undecided, see Status) |
-| `make signoff` | every stage to GDS, the views, the project's own checks and the hand-off test, then `signoff run signoff/currant_msu.toml` (log in `build/flow/logs/signoff.log`); add `SIGNOFF_ARGS=--release` for the release bars, which compare the figures with `runs/signoff.csv`; after a change that moves them, renew that file first with a run of its own under `--record` |
+| `make mutant-proof`, `make mutant-proof-decoder`, `make mutant-proof-pair` | try to prove the surviving mutant equivalent on the unit, the decoder alone and the decoder with its reader (none succeeds, see Status) |
+| `make signoff` | every stage to GDS for release 1.0 and revision 1, their views, the project's own checks and the hand-off test, then `signoff run` on `signoff/currant_msu.toml` and `signoff/currant_msu_eco.toml` (logs `signoff.log` and `signoff_eco.log` in `build/flow/logs/`); add `SIGNOFF_ARGS=--release` for the release bars, which compare the figures with `runs/signoff.csv`; after a change that moves them, renew that file first with a run of its own under `--record` |
 | `python3 -m model.gen_cases` | regenerates the test cases in `tests/cases/` from the reference model |
 
 A stage of the flow runs again only when the content of its inputs changes. Keep `THREADS=4`:
@@ -127,19 +165,30 @@ Closed:
   fault in the sign-off: scan shift, four-state reset, Vt mix, idle power,
   floorplan, clock tree and the hand-off test.
 - Release 1.0 (run 09).
+- Revision 1, the metal-only ECO with the revision field, signed off in its own
+  configuration (run 10).
+- The release 1.0 review's findings G1 to G6: the flow SDC's `scan_en` comment, TT in
+  the hand-off test, the layout picture by unit, a bench case where the freed buffer
+  half binds the header bound (caught by a late-freeing mutant), the proofs of
+  mutant 108 on smaller parts, and a GDS without time stamps.
 
 Open:
 
-- Mutant 108 of the sign-off's default draw survives: a block command taken into
-  slot 1 also writes its `have_left` bit into slot 0 of the decoder. It is argued
-  to change no output, but `make mutant-proof` ends undecided, so it is not shown.
-  The mutant bars are met.
+- Mutant 108 of release 1.0's draw survives: a block command taken into slot 1 also
+  writes its `have_left` bit into slot 0 of the decoder. It is argued to change no
+  output, but no proof shows it: on the unit the proof is undecided, the decoder alone
+  differs at its own output, and the decoder with the neighbor registers differs only
+  for a release with no block owned, which the unit never produces (see the test cases'
+  README). The mutant bars are met.
 - The sign-off `rtl` check leaves about 1,280 lane registers (`u_lane*.blend_q`) to
   20,000 random cycles instead of a proof, as its own note says.
 - The IR margin is 0.13 points at the worst feed offset, for the assumed chip grid
   (M8 every 40 um). A sparser chip grid needs `make ir-offsets` again.
 - Every figure that rests on the fakeram timing views is an estimate, because the
   kit gives those macros a typical view only.
-- The header acceptance bound of the interface document is met exactly (3 cycles)
-  in every bench run, but no bench case makes the freed buffer half the latest of
-  its three edges, so that part of the bound is stated and not exercised.
+- On the release RTL the freed buffer half binds the header bound only by the bench's
+  timing: the unit frees the half 11 cycles before the record is taken, so a unit that
+  frees it up to 11 cycles later would still pass at the ports.
+- Revision 1's views differ from release 1.0's in port timing by up to 7.1 ps
+  (`res_ready` setup at SS), as the integration notes list; its LEF differs in M3 and M4
+  obstructions only.
