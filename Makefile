@@ -134,7 +134,7 @@ clock-check:
 # of both run first, and then the sign-off of each. The logs go to files, so that the target can
 # run in the background.
 SIGNOFF_ARGS ?=
-signoff: gds clock-report scan-shift idle-power xcheck views eco-checks
+signoff: gds clock-report scan-shift idle-power xcheck xcheck-netlist views eco-checks
 	$(MAKE) --no-print-directory check-final-vt-mix check-final-floorplan
 	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(VIEWS_DIR) $(ECO_DIR)/views"
 	@echo "signoff: running release 1.0, log in $(LOG_DIR)/signoff.log"

@@ -65,7 +65,7 @@ eco-stages: synth
 
 # Checks of revision 1
 # The project's own checks run on the ECO's layout and netlist, with the patched bench where a
-# check reads result records. The four-state check runs on the patched RTL, as it does for release 1.0.
+# check reads result records. The four-state check runs on the patched RTL and on the ECO netlist.
 eco-checks: eco-rev1
 	$(MAKE) --no-print-directory eco-check-steps FLOW_DIR=$(ECO_DIR)
 
@@ -76,4 +76,6 @@ eco-check-steps:
 	$(MAKE) --no-print-directory idle-power POWER_DIR=build/eco_idle_power POWER_ARGS='--tb-list $(FLOW_DIR)/src/tb/power.f'
 	$(MAKE) --no-print-directory xcheck XCHECK_DIR=build/eco_xcheck XCHECK_RTL=$(FLOW_DIR)/src/rtl/files.f \
 	    XCHECK_TB=$(FLOW_DIR)/src/tb/xcheck.f
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST_DIR=build/eco_xcheck_netlist \
+	    XCHECK_NETLIST_TB=$(FLOW_DIR)/src/tb/xcheck.f
 	$(MAKE) --no-print-directory check-final-vt-mix check-final-floorplan

@@ -21,7 +21,12 @@ IR_OFFSETS ?= 0,10,20,30
 IR_DIR ?= build/ir_offsets
 IR_JOBS ?= 4
 
-.PHONY: scan-shift idle-power ir-offsets
+.PHONY: scan-shift idle-power ir-offsets xcheck-netlist
+
+# Four-state check of a netlist of the flow
+XCHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE).v
+XCHECK_NETLIST_DIR ?= build/xcheck_netlist
+XCHECK_NETLIST_TB ?= tb/xcheck.f
 
 scan-shift:
 	@mkdir -p $(SCAN_DIR)
@@ -33,6 +38,11 @@ idle-power:
 	$(PYTHON) scripts/idle_power.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) --work $(POWER_DIR) \
 	    --threads $(THREADS) --max-ratio $(POWER_MAX_RATIO) --sim '$(netlist_sim_command)' \
 	    --power '$(call sta_command,scripts/idle_power.tcl)' $(POWER_ARGS)
+
+xcheck-netlist:
+	@mkdir -p $(XCHECK_NETLIST_DIR)
+	$(PYTHON) scripts/xcheck_netlist.py --netlist $(XCHECK_NETLIST) --work $(XCHECK_NETLIST_DIR) \
+	    --threads $(THREADS) --tb-list $(XCHECK_NETLIST_TB) --sim '$(netlist_sim_command)'
 
 ir-offsets:
 	@mkdir -p $(IR_DIR)

@@ -67,6 +67,13 @@ needs = ["build/flow/6_final.v", "build/flow/6_final.def"]
 release = true
 
 [[fault]]
+name = "register_reset_lost"
+build = "python3 tests/faults/plant.py unknown-d build/flow/6_final.v --register u_rank.res_valid_q"
+command = "make xcheck-netlist"
+says = "xcheck_netlist: FAIL"
+needs = ["build/flow/6_final.v"]
+
+[[fault]]
 name = "abstract_pin_missing"
 build = "python3 tests/faults/plant.py drop-lef-pin views/currant_msu.lef --pin cmd_valid"
 command = "make handoff-test"

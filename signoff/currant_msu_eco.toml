@@ -120,6 +120,13 @@ needs = ["build/eco/6_final.v", "build/eco/6_final.def"]
 release = true
 
 [[fault]]
+name = "eco_register_reset_lost"
+build = "python3 tests/faults/plant.py unknown-d build/eco/6_final.v --register u_rank.res_valid_q"
+command = "make xcheck-netlist FLOW_DIR=build/eco XCHECK_NETLIST_DIR=build/eco_xcheck_netlist XCHECK_NETLIST_TB=build/eco/src/tb/xcheck.f"
+says = "xcheck_netlist: FAIL"
+needs = ["build/eco/6_final.v"]
+
+[[fault]]
 name = "eco_abstract_pin_missing"
 build = "python3 tests/faults/plant.py drop-lef-pin views/rev1/currant_msu.lef --pin cmd_valid"
 command = "make handoff-test HANDOFF_SETS=views/rev1"

@@ -108,6 +108,9 @@ module currant_msu_xcheck_tb;
   assign wb_data     = (rst_n && wb_offer) ? wb_beat : 'x;
   assign res_ready   = rst_n ? monitor_ready : 1'bx;
 
+  bit scan_inserted;
+  initial scan_inserted = $test$plusargs("scan_inserted");
+
   // Clock
   function automatic real read_period();
     real value;
@@ -125,7 +128,9 @@ module currant_msu_xcheck_tb;
 
   // Check the control outputs on every edge
   always @(posedge clk) begin
-    if (scan_out !== 8'h00) fail($sformatf("cycle %0d: scan_out is %b", cycle, scan_out));
+    // A netlist with scan inserted drives scan_out from the last flop of each chain, which
+    // the functional reset does not clear, so +scan_inserted leaves it to the scan shift check.
+    if (!scan_inserted && scan_out !== 8'h00) fail($sformatf("cycle %0d: scan_out is %b", cycle, scan_out));
 
     if (!rst_n || !previous_rst_n) begin
       if ({cmd_ready, src_ready, inter_ready, wb_ready, res_valid} !== 5'b00000)

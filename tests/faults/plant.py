@@ -68,6 +68,19 @@ def set_pins(path, cell_pattern, pin, net, limit):
     print(f"plant: tied {pin} of {done} {cell_pattern} instances to {net} in {path}")
 
 
+def unknown_d(path, instance):
+    """Feed an unknown value to the D pin of one register, as if its reset were lost."""
+    text = Path(path).read_text()
+    match = re.search(rf"^\s*\w+\s+\\?{re.escape(instance)}\S*\s*\((.*?)\);", text, re.M | re.S)
+    if not match:
+        sys.exit(f"plant: no register {instance} in {path}")
+    body, count = re.subn(r"\.D\s*\(\s*[^()]*?\s*\)", ".D(1'bx)", match.group(1))
+    if count != 1:
+        sys.exit(f"plant: {instance} has no D pin in {path}")
+    Path(path).write_text(text[:match.start(1)] + body + text[match.end(1):])
+    print(f"plant: fed an unknown value to D of {instance} in {path}")
+
+
 def drop_lef_pin(path, pin):
     """Remove one pin from an abstract."""
     text = Path(path).read_text()
@@ -92,6 +105,9 @@ def main():
     chain.add_argument("netlist")
     gates = sub.add_parser("open-gates")
     gates.add_argument("netlist")
+    unknown = sub.add_parser("unknown-d")
+    unknown.add_argument("netlist")
+    unknown.add_argument("--register", default="u_rank.res_valid_q")
     lef = sub.add_parser("drop-lef-pin")
     lef.add_argument("lef")
     lef.add_argument("--pin", default="cmd_valid")
@@ -105,6 +121,8 @@ def main():
         set_pins(args.netlist, r"SDFH\w+", "SI", "1'b0", 1)
     elif args.fault == "open-gates":
         set_pins(args.netlist, r"ICG\w+", "ENA", "1'b1", 1000000)
+    elif args.fault == "unknown-d":
+        unknown_d(args.netlist, args.register)
     elif args.fault == "drop-lef-pin":
         drop_lef_pin(args.lef, args.pin)
     return 0
