@@ -1,6 +1,48 @@
 Currant-MSU release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds revision 1 to release 1.0. Revision 1 is a metal-only change of release
+1.0's layout that sends the unit's revision in bits 27:24 of each result record's first
+beat: 1 in revision 1, 0 in release 1.0. It is built from commit ``1a93fd8`` and
+signed off by run 11 in ``runs/``: in a clean checkout ``make signoff`` rebuilt release 1.0
+and revision 1, their views and the project's own checks, and the sign-off of both
+configurations under ``--release`` gave SIGNOFF PASS.
+
+It contains:
+
+- release 1.0 as it was, rebuilt to the same DEF;
+- revision 1's layout, made from release 1.0's by ``make eco-rev1``: three spare cells
+  joined and nine nets rerouted on M1 to M4, with every cell, pin and clock tree buffer in
+  its place and M5 to M7 and V4 to V6 unchanged;
+- revision 1's hand-off views in ``views/rev1`` and ``build/eco/``, made as release 1.0's;
+- the RTL, bench and model change as ``eco/rev1.patch``, which make applies to a copy.
+
+What changes for the chip:
+
+- The revision field. Firmware and the mode-decision unit can tell the revisions apart by
+  bits 27:24 of a record's first beat. Nothing else at the ports changes.
+- The timing models. Revision 1's port timing differs from release 1.0's by up to 7.1 ps
+  (``res_ready`` setup at SS), as the integration notes list. Use ``views/rev1`` for
+  revision 1.
+- The masks. A revision 1 mask set needs new M1 to M4 and V1 to V3 masks only.
+- The spares. 1,051 spare cells are left, and every cluster still has its flop.
+
+Known limits of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 hold for both revisions. In addition:
+
+- Mutant 108 is still unproven. Proofs on the decoder alone and on the decoder with the
+  neighbor registers find differences, the second only for an input sequence that the unit
+  cannot produce, and the proof on the unit is undecided.
+- The spare flops were not used, and a change that needs one must also join it to the
+  clock tree, which the revision 1 flow does not do.
+- The sha256 of both layouts' DEF and GDS are in run 11. Release 1.0's GDS hash there
+  (``dc0505d1...``) replaces run 09's, which carried the date of its writing.
+
 Release 1.0
 -----------
 
@@ -19,8 +61,8 @@ It contains:
   the integration notes list them;
 - the hand-off test, which times two instances on the views in a small top.
 
-Known limits
-------------
+Known limits of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The kit gives the fakeram macros a typical timing view only. Every path through a RAM
   is timed on that view with a 10% derate, so its slack is an estimate.
@@ -44,8 +86,9 @@ Clone the repository, make ``build/`` a link to a roomy folder, and run::
 
     make signoff THREADS=4 SIGNOFF_ARGS=--release
 
-The flow is deterministic at a fixed thread count: the DEF comes out byte for byte with
-the sha256 in run 09, and the GDS differs only in the dates that its library and cell
-records carry. ``make ir-offsets`` repeats the drop at the six
-feed offsets (about 30 minutes), and ``make handoff-test`` repeats the test of the
-committed views in under a minute.
+The flow is deterministic at a fixed thread count. The DEF of each layout comes out byte for
+byte with the sha256 of the release records, and since release 1.1 so does the GDS, which is
+written without time stamps. Run 09's GDS hash was taken with the dates in, so no rebuild
+gives it; run 11 gives release 1.0's reproducible GDS hash. ``make ir-offsets`` repeats the
+drop at the six feed offsets (about 30 minutes), and ``make handoff-test`` repeats the test
+of both revisions' committed views in under two minutes.

@@ -114,7 +114,9 @@ Checks
 - scan shift: 8 chains of 1,435 to 1,436 flops, 4,372 or 4,373 bits each, none wrong;
 - idle power with the patched bench: 2.025 mW idle against 32.275 mW on the workload,
   6.3%;
-- four-state check on the patched RTL with the patched bench: pass;
+- four-state check on the patched RTL with the patched bench: pass; on the ECO netlist
+  (``make xcheck-netlist``, added after this run's sign-off and run on the same netlist):
+  pass;
 - Vt mix and floorplan of the final layout: pass;
 - hand-off test on release 1.0's and revision 1's views at SS, TT and FF: 318 of 318
   items.
@@ -197,7 +199,9 @@ patched RTL with the same 1,277 lane registers left to random cycles as in relea
      - 100% / 100%
      - 90%
 
-The synthesized count and the mutant figures are those of the patched RTL (``files.synth``). The worst paths of the
+The synthesized count is the patched RTL's (``files.synth``). The mutant figures of this
+run count the extra gate bench too; under the release bars (run 11) the bench alone gives
+93.3% and 90.0%, with the same survivors as release 1.0. The worst paths of the
 revision are those of release 1.0; the ECO's own paths, through ``res_data_q[24]`` and
 the record bits that share its load select, all have more slack at sign-off:
 

@@ -108,6 +108,15 @@ DRC counts the router checker's markers on the final layout.
      - 0
      - 10,618
 
+   * - `11_release_1_1 <11_release_1_1.rst>`_
+     - both layouts from a clean checkout, SIGNOFF PASS of both under the release bars
+     - +19.5
+     - 0.0
+     - +9.2
+     - 0
+     - 0
+     - 10,618
+
 ``signoff.csv`` holds the main figures of both layouts, written by the sign-off command with
 ``--record``: release 1.0's rows (``currant_msu``) in run 09 and revision 1's
 (``currant_msu-eco``) in run 10. Later runs are compared with it.

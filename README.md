@@ -32,7 +32,7 @@ revision 1 with its three ECO cells and nine changed nets marked.
 | Release | What it is | Layout | Signed off |
 |---|---|---|---|
 | 1.0 | the first hard macro | `make gds`, `build/flow/` | commit `9d77efb`, run 09 |
-| 1.1 | release 1.0 and its metal-only revision 1, which sends the unit's revision (1) in bits 27:24 of each result record | `make eco-rev1`, `build/eco/` | revision 1 by run 10; the release from a clean checkout is run 11 |
+| 1.1 | release 1.0 and its metal-only revision 1, which sends the unit's revision (1) in bits 27:24 of each result record | `make eco-rev1`, `build/eco/` | commit `1a93fd8` (tag `release-1.1`), run 11 |
 
 Revision 1 is an ECO on release 1.0's routed layout, so the release 1.0 RTL and flow stay
 as they are and `make` still rebuilds release 1.0's DEF byte for byte. The RTL, bench and
@@ -76,13 +76,18 @@ and its known limits.
 | coverage | 90% lines and branches | 100% and 100% | sign-off, run 09 |
 | mutants | 85% of all, 70% of control | 93.3% and 90.0% at the release, where the extra gate bench does not count (28 of 30, 18 of 20) | sign-off, run 09 |
 
+Release 1.1 was signed off at commit `1a93fd8` (run 11): in a clean checkout `make signoff
+SIGNOFF_ARGS=--release` rebuilt both layouts, their views and the project's checks, all of which
+passed, and gave SIGNOFF PASS for release 1.0 (31 passed, 3 not applicable) and for revision 1
+(32 passed, 2 not applicable) with nothing open. Release 1.0's figures above are the same in
+that run, and its DEF has run 09's sha256.
+
 ### Revision 1
 
 Revision 1 has its own sign-off configuration, `signoff/currant_msu_eco.toml`, with the same
-locked limits, the frozen layers and cells, and its own goals. `signoff run` gave SIGNOFF PASS
-(31 checks passed, antenna and levels not applicable) on the layout of `make eco-rev1` at
-commit `3af413e` (run 10). Every release 1.0 figure above that the ECO could move came out the
-same, and the goals of the ECO are met:
+locked limits, the frozen layers and cells, and its own goals. Its figures come from run 10 at
+commit `3af413e` and are the same in run 11. Every release 1.0 figure above that the ECO could
+move came out the same, and the goals of the ECO are met:
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -93,7 +98,7 @@ same, and the goals of the ECO are met:
 | hold, `func`, FF | at least +7.2 ps (release 1.0 less 2 ps) and +6 ps | +9.2 ps | sign-off, run 10 |
 | equivalence | ECO netlist equal to the patched RTL's synthesis | proved | sign-off `equiv`, run 10 |
 | revision field | 1 in every record | every record of the 12 bench runs, RTL and netlist | sign-off `bench`, `gatesim`, run 10 |
-| the project's checks | as release 1.0 | scan shift, four-state, idle power (6.3%), clock tree, floorplan, Vt mix pass | `make eco-checks`, run 10 |
+| the project's checks | as release 1.0 | scan shift, four-state on the RTL and the netlist, idle power (6.3%), clock tree, floorplan, Vt mix pass | `make eco-checks`, run 10 and run 11 |
 | hand-off views | read by a chip top, budgets met | 318 of 318 items, both revisions at SS, TT and FF | `make handoff-test`, run 10 |
 
 ## Running it
@@ -114,6 +119,7 @@ Make `build/` a link to a roomy folder first, for example
 | `make test` | the model and script tests (`pytest tests`) |
 | `make bench`, `make bench-verilator` | every testbench run in the simulator or in Verilator |
 | `make xcheck` | four-state run from an unknown state; no control output may be unknown after reset |
+| `make xcheck-netlist` | the same four-state run on the final netlist with the kit's cell models |
 | `make place` | synthesis through detailed placement, with timing at SS and FF |
 | `make equiv` | proves the stitched placement netlist equal to the RTL, scan held off |
 | `make gds` | every stage to the final layout and the merged GDS, written without time stamps so that the same DEF gives the same bytes |
@@ -166,7 +172,7 @@ Closed:
   floorplan, clock tree and the hand-off test.
 - Release 1.0 (run 09).
 - Revision 1, the metal-only ECO with the revision field, signed off in its own
-  configuration (run 10).
+  configuration (run 10), and release 1.1 with both layouts (run 11).
 - The release 1.0 review's findings G1 to G6: the flow SDC's `scan_en` comment, TT in
   the hand-off test, the layout picture by unit, a bench case where the freed buffer
   half binds the header bound (caught by a late-freeing mutant), the proofs of
