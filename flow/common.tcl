@@ -14,6 +14,19 @@ foreach corner $corners {
     }
 }
 
+# Run a stage's hook
+# FLOW_HOOKS may name a folder with a script for a stage, which a grade's settings bring in.
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
+        return
+    }
+    set path [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $path]} {
+        puts "hook: sourcing $path"
+        uplevel #0 [list source $path]
+    }
+}
+
 # Load the previous stage
 proc load_stage {name} {
     read_db $::results/$name.odb

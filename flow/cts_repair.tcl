@@ -7,6 +7,7 @@ read_tree_constraints $::env(FLOW_SDC)
 set_wire_parasitics
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
+run_hook cts_repair
 
 # Repair slew, load and fanout
 repair_design

@@ -6,6 +6,7 @@ load_stage 3_2_scan_stitch
 read_constraints $::env(FLOW_SDC)
 set_wire_parasitics
 set_dont_use $::env(PLACE_DONT_USE)
+run_hook detail_place
 
 # Repair setup
 # Sizing and buffering stay in RVT and LVT here. SLVT is kept for the repairs after the clock tree.

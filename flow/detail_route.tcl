@@ -6,6 +6,7 @@ load_stage 5_1_global_route
 read_tree_constraints $::env(FLOW_SDC)
 set_wire_parasitics
 estimate_parasitics -global_routing
+run_hook detail_route
 
 # Route
 # ASAP7 has no antenna rules, so the router's antenna step finds nothing to mend.

@@ -7,6 +7,7 @@ read_tree_constraints $::env(FLOW_SDC)
 set_wire_parasitics
 extract_wires 5_3_eco_before
 set_dont_use $::env(DONT_USE_CELLS)
+run_hook eco
 set block [ord::get_db_block]
 
 # Count what is left to fix

@@ -37,13 +37,17 @@ set scan_growth [expr {$flops * $::env(SCAN_FLOP_GROWTH)}]
 # Size the core
 # Rows are 0.27 um, and the die is 1.5 times as wide as tall. Each row gets two end caps, and
 # two more for every macro it crosses, and tapcell's checkerboard leaves one tap per
-# 4 x TAP_DISTANCE of row. The first height whose core meets the target utilization wins.
+# 4 x TAP_DISTANCE of row. The first height whose core meets the target utilization wins,
+# unless FLOORPLAN_ROWS fixes the height of an outline that is already in a chip.
 set site_width 0.054
 set row_height 0.27
 set margin $::env(CORE_MARGIN)
 set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set tap_area [expr {0.108 * $row_height}]
 set rows 100
+if {[info exists ::env(FLOORPLAN_ROWS)]} {
+    set rows $::env(FLOORPLAN_ROWS)
+}
 while {1} {
     set die_height [expr {$rows * $row_height + 2 * $margin}]
     set die_width [expr {round($die_height * $::env(CORE_ASPECT) / $site_width) * $site_width}]
@@ -51,7 +55,7 @@ while {1} {
     set core_height [expr {$rows * $row_height}]
     set taps [expr {2 * ($rows + $macro_rows) + int($rows * $core_width / (4.0 * $::env(TAP_DISTANCE)))}]
     set used [expr {$cell_area + $scan_growth + $macro_area + $taps * $tap_area}]
-    if {$used / ($core_width * $core_height) <= $target} {
+    if {$used / ($core_width * $core_height) <= $target || [info exists ::env(FLOORPLAN_ROWS)]} {
         break
     }
     incr rows
@@ -205,7 +209,14 @@ set_io_pin_constraint -region [pin_region right $east_low [expr {$mask_bottom - 
     -pin_names [stream_pins res_]
 set_io_pin_constraint -region [pin_region right $core_bottom [expr {$east_low - 2}]] \
     -pin_names [get_ports scan_out*]
-place_pins -hor_layers $::env(PIN_HOR_LAYER) -ver_layers $::env(PIN_VER_LAYER)
+# A layout that must drop into the place of an earlier one takes every pin from that layout's
+# DEF instead, through a script of place_pin commands.
+if {[info exists ::env(PIN_PLACEMENT)]} {
+    source $::env(PIN_PLACEMENT)
+    puts "floorplan: pins placed from $::env(PIN_PLACEMENT)"
+} else {
+    place_pins -hor_layers $::env(PIN_HOR_LAYER) -ver_layers $::env(PIN_VER_LAYER)
+}
 
 # Report and save
 report_design_area

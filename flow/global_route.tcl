@@ -7,6 +7,7 @@ read_tree_constraints $::env(FLOW_SDC)
 set_wire_parasitics
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
+run_hook global_route
 
 # Fill the rows
 # Fill goes in before detailed routing, so that the router sees the decap cells' M1 and routes

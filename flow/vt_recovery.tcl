@@ -35,16 +35,22 @@ set before [report_mix before]
 
 # Set the slack floors
 # Every corner keeps its setup slack down to a small guard for sign-off's own extraction, and
-# its hold slack down to zero, or what it has where that is less.
+# its hold slack down to zero, or what it has where that is less. Where some ends already miss,
+# their total may not grow either, so that the swaps do not bring other ends down to the worst.
 set floors {}
 foreach corner $corners {
     dict set floors $corner [list [expr {min($::env(VT_RECOVERY_FLOOR), [worst_slack -max -corner $corner])}] \
-        [expr {min(0.0, [worst_slack -min -corner $corner])}]]
+        [expr {min(0.0, [worst_slack -min -corner $corner])}] \
+        [total_negative_slack -max -corner $corner] [total_negative_slack -min -corner $corner]]
 }
 proc floors_kept {} {
     dict for {corner floor} $::floors {
-        lassign $floor setup hold
+        lassign $floor setup hold setup_total hold_total
         if {[worst_slack -max -corner $corner] < $setup || [worst_slack -min -corner $corner] < $hold} {
+            return 0
+        }
+        if {($setup_total < 0 && [total_negative_slack -max -corner $corner] < $setup_total - 0.01) ||
+            ($hold_total < 0 && [total_negative_slack -min -corner $corner] < $hold_total - 0.01)} {
             return 0
         }
     }
