@@ -1,6 +1,9 @@
 # Currant-MSU build
 
 include flow/config.mk
+ifneq ($(GRADE),)
+include flow/$(GRADE).mk
+endif
 include tools/tools.mk
 include tools/mutant_proof.mk
 -include tools/sim.mk
@@ -21,7 +24,7 @@ PYTHON ?= python3
 # A stage runs again only when the hash of its inputs changes: the content of its own files,
 # the settings and the previous stage's key. File dates play no part.
 rtl_files = $(RTL_FILE_LIST) $(shell sed -e 's/[#].*//' -e 's://.*::' $(RTL_FILE_LIST) 2>/dev/null)
-settings = flow/config.mk tools/tools.mk
+settings = flow/config.mk tools/tools.mk $(GRADE_SETTINGS)
 flow_common = flow/common.tcl $(settings)
 
 define run_stage
@@ -47,7 +50,7 @@ synth:
 
 # Floorplan, scan swap, taps and power grid
 floorplan: synth
-	$(call run_stage,2_1_floorplan,flow/floorplan.tcl $(FLOW_SDC) $(FUNC_SDC) $(flow_common),1_synth,$(call pnr_command,flow/floorplan.tcl),2_1_floorplan.odb)
+	$(call run_stage,2_1_floorplan,flow/floorplan.tcl $(FLOW_SDC) $(FUNC_SDC) $(PIN_PLACEMENT) $(flow_common),1_synth,$(call pnr_command,flow/floorplan.tcl),2_1_floorplan.odb)
 	$(call run_stage,2_2_scan,flow/scan.tcl $(flow_common),2_1_floorplan,$(call pnr_command,flow/scan.tcl),2_2_scan.odb)
 	$(call run_stage,2_3_taps,flow/taps.tcl $(flow_common),2_2_scan,$(call pnr_command,flow/taps.tcl),2_3_taps.odb)
 	$(call run_stage,2_4_pdn,flow/pdn.tcl flow/checks.tcl $(flow_common),2_3_taps,$(call pnr_command,flow/pdn.tcl),2_4_pdn.odb)
@@ -145,6 +148,48 @@ signoff: gds clock-report scan-shift idle-power xcheck xcheck-netlist views eco-
 	    echo "signoff: revision 1: $$(tail -n 1 $(LOG_DIR)/signoff_eco.log)"; \
 	    [ $$release -eq 0 ] && [ $$eco -eq 0 ]
 
+# Fast grade
+# Revision 1's sources are copied and patched into build/fast/src, the pins are read from
+# release 1.0's final DEF, which eco-start holds to the released one, and the whole flow runs
+# with the grade's settings in build/fast.
+.PHONY: fast fast-source
+fast: gds
+	$(MAKE) --no-print-directory eco-start
+	$(MAKE) --no-print-directory fast-source GRADE=fast
+	$(MAKE) --no-print-directory gds GRADE=fast
+
+fast-source:
+	$(PYTHON) scripts/eco_source.py --patch $(ECO_PATCH) --out $(FLOW_DIR)/src --period-ns $(GRADE_PERIOD_NS) --sdc $(FUNC_SDC)
+	$(PYTHON) scripts/pins_from_def.py --def build/flow/6_final.def --out $(PIN_PLACEMENT)
+
+# Checks of the fast grade
+# The project's own checks run on the grade's layout, netlist and sources, with the patched
+# bench where a check reads result records, and the hand-off test also times the grade's views
+# in a top whose clock is balanced to release 1.0's views. make ir-offsets GRADE=fast runs apart,
+# because it takes about 30 GB.
+.PHONY: fast-checks fast-check-steps vt-mix-stages
+fast-checks: fast
+	$(MAKE) --no-print-directory fast-check-steps GRADE=fast
+
+fast-check-steps:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory clock-report-only
+	$(MAKE) --no-print-directory vt-mix-stages
+	$(MAKE) --no-print-directory check-final-floorplan
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/fast_scan_shift
+	$(MAKE) --no-print-directory idle-power POWER_DIR=build/fast_idle_power \
+	    POWER_ARGS='--tb-list $(FLOW_DIR)/src/tb/power.f --clock-scale $(GRADE_CLOCK_SCALE)'
+	$(MAKE) --no-print-directory xcheck XCHECK_DIR=build/fast_xcheck XCHECK_RTL=$(FLOW_DIR)/src/rtl/files.f \
+	    XCHECK_TB=$(FLOW_DIR)/src/tb/xcheck.f
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST_DIR=build/fast_xcheck_netlist \
+	    XCHECK_NETLIST_TB=$(FLOW_DIR)/src/tb/xcheck.f
+
+# Vt mix after every stage
+vt_stages = 1_synth 3_3_detail_place 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_route 5_3_eco 5_4_vt_recovery
+vt-mix-stages:
+	$(PYTHON) scripts/vt_mix.py $(foreach stage,$(vt_stages),$(FLOW_DIR)/$(stage).v)
+	$(PYTHON) scripts/vt_mix.py --rvt-floor $(RVT_FLOOR) $(FLOW_DIR)/6_final.v
+
 # Continuous integration part
 ci-flow: global-place
 	@echo "ci-flow: synthesis through global placement passed its checks"
@@ -156,6 +201,21 @@ check-floorplan: place
 
 vt-mix: final
 	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_3_detail_place.def $(FLOW_DIR)/6_final.def
+
+# Setup endpoints by unit
+# Every endpoint under PATHS_SLACK_MAX at SS, grouped by the units that its worst path starts
+# and ends in. PATHS_PARASITICS is placement, global or a SPEF file.
+PATHS_STAGE ?= 4_2_cts_repair
+PATHS_PARASITICS ?= placement
+PATHS_SLACK_MAX ?= 0
+PATHS_TABLE = $(REPORTS_DIR)/paths_$(PATHS_STAGE).tsv
+.PHONY: path-groups
+path-groups:
+	PATHS_STAGE=$(PATHS_STAGE) PATHS_SDC=$(FUNC_SDC) PATHS_PARASITICS=$(PATHS_PARASITICS) PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) PATHS_DETAIL="$(PATHS_DETAIL)" \
+	    PATHS_OUT=$(PATHS_TABLE) TIMING_CORNERS=ss $(call sta_command,scripts/path_groups.tcl) > $(LOG_DIR)/path_groups.log 2>&1 || \
+	    { tail -n 20 $(LOG_DIR)/path_groups.log; exit 1; }
+	@grep '^path_groups:' $(LOG_DIR)/path_groups.log
+	$(PYTHON) scripts/path_groups.py $(PATHS_TABLE)
 
 # Layout picture
 # The picture reads the layout in FLOW_DIR as it stands and runs no flow stage, so it can draw

@@ -15,6 +15,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patch", required=True, help="patch against the repository root (patch -p1)")
     parser.add_argument("--out", required=True, help="folder of the copy, below the repository root")
+    parser.add_argument("--period-ns", type=float, help="clock period of a faster grade, into the design description")
+    parser.add_argument("--sdc", help="function-mode constraints of that grade, into the design description")
     args = parser.parse_args()
     root = pathlib.Path.cwd()
     out = pathlib.Path(args.out)
@@ -50,6 +52,12 @@ def main():
     design["files"] = [prefix + name for name in design["files"]]
     design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
     design["model"] = prefix + design["model"]
+    if args.period_ns:
+        for clock in design["clocks"]:
+            clock["period_ns"] = args.period_ns
+            clock["target_ns"] = args.period_ns
+    if args.sdc:
+        design["flow"]["sdc"] = [args.sdc]
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_source: the file lists and {out}/design.json point at the copy")
     return 0
