@@ -20,6 +20,8 @@ POWER_ARGS ?=
 IR_OFFSETS ?= 0,10,20,30
 IR_DIR ?= build/ir_offsets
 IR_JOBS ?= 4
+IR_CONFIG ?= signoff/currant_msu.toml
+IR_SOURCES ?= signoff/currant_msu.release.toml
 
 .PHONY: scan-shift idle-power ir-offsets xcheck-netlist
 
@@ -47,7 +49,7 @@ xcheck-netlist:
 ir-offsets:
 	@mkdir -p $(IR_DIR)
 	$(PYTHON) scripts/ir_offsets.py --def $(FLOW_DIR)/6_final.def --flow $(FLOW_DIR) --offsets $(IR_OFFSETS) \
-	    --out $(IR_DIR) --jobs $(IR_JOBS)
+	    --config $(IR_CONFIG) --sources $(IR_SOURCES) --out $(IR_DIR) --jobs $(IR_JOBS)
 
 # Floorplan and Vt mix of the final layout, without rebuilding it
 .PHONY: check-final-floorplan check-final-vt-mix

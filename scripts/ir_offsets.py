@@ -85,6 +85,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", default="signoff/currant_msu.toml")
+    parser.add_argument("--sources", default="signoff/currant_msu.release.toml",
+                        help="the file, included by the configuration, that holds the feed points")
     parser.add_argument("--layer", default="M7")
     parser.add_argument("--pitch", type=float, default=40.0)
     parser.add_argument("--vdd-row", type=float, default=20.0)
@@ -104,6 +106,9 @@ def main():
         if not straps.get(net):
             sys.exit(f"ir_offsets: no upright {args.layer} stripes of {net} in {args.def_path}")
     base = open(args.config).read()
+    sources_text = open(args.sources).read()
+    if f'"{args.sources}"' not in base:
+        sys.exit(f"ir_offsets: {args.config} does not include {args.sources}")
 
     def blocks(offset):
         return {
@@ -112,8 +117,8 @@ def main():
         }
 
     if args.write_offset is not None:
-        open(args.config, "w").write(with_sources(base, blocks(args.write_offset)))
-        print(f"ir_offsets: wrote the feed at offset {args.write_offset:g} um into {args.config}")
+        open(args.sources, "w").write(with_sources(sources_text, blocks(args.write_offset)))
+        print(f"ir_offsets: wrote the feed at offset {args.write_offset:g} um into {args.sources}")
         return 0
 
     os.makedirs(args.out, exist_ok=True)
@@ -122,7 +127,9 @@ def main():
     def run(offset):
         tag = f"offset_{offset:04.1f}".replace(".", "p")
         config = os.path.join(args.out, tag + ".toml")
-        text = with_sources(base, blocks(offset))
+        sources = os.path.join(args.out, tag + "_sources.toml")
+        open(sources, "w").write(with_sources(sources_text, blocks(offset)))
+        text = base.replace(f'"{args.sources}"', f'"{sources}"')
         open(config, "w").write(f'name = "currant_msu_ir_{tag}"\n' + text)
         out = os.path.join(args.out, tag)
         report = os.path.join(out, "report.json")

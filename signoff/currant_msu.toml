@@ -1,5 +1,5 @@
 # Currant-MSU sign-off configuration
-include = ["signoff/currant_msu.limits.toml", "signoff/currant_msu.common.toml"]
+include = ["signoff/currant_msu.limits.toml", "signoff/currant_msu.common.toml", "signoff/currant_msu.release.toml"]
 design = "design.json"
 
 [vars]

@@ -1,7 +1,7 @@
 # Currant-MSU revision 1 sign-off configuration
 # Revision 1 is a metal-only ECO of release 1.0: the revision field of the result record, built
 # from spare gates on release 1.0's routed layout. make eco-rev1 writes it into build/eco.
-include = ["signoff/currant_msu.limits.toml", "signoff/currant_msu.common.toml"]
+include = ["signoff/currant_msu.limits.toml", "signoff/currant_msu.common.toml", "signoff/currant_msu.release.toml"]
 name = "currant_msu-eco"
 design = "build/eco/src/design.json"
 
