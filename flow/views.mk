@@ -68,6 +68,7 @@ views-commit: $(VIEWS_MAKE)
 HANDOFF_SETS ?= $(or $(HANDOFF_VIEWS),views views/rev1)
 HANDOFF_CORNERS ?= ss tt ff
 HANDOFF_FAULT ?=
+HANDOFF_BALANCE ?=
 HANDOFF_DIR ?= build/handoff_test
 handoff_sta = openroad -no_init -no_splash -threads $(THREADS) -exit
 handoff-test:
@@ -75,11 +76,11 @@ handoff-test:
 	    { echo "handoff: FAIL, no view set or no corner to test"; exit 1; }
 	@status=0; summary=; passed_all=0; failed_all=0; broken=0; \
 	for set in $(HANDOFF_SETS); do \
-	    work=$(HANDOFF_DIR)/$$(echo $$set | tr / _); \
+	    work=$(HANDOFF_DIR)/$$(echo $$set | tr / _)$(if $(HANDOFF_BALANCE),_balanced); \
 	    mkdir -p $$work; \
 	    for corner in $(HANDOFF_CORNERS); do \
 	        log=$$work/$$corner.log; \
-	        HANDOFF_VIEWS=$$set HANDOFF_CORNER=$$corner HANDOFF_FAULT='$(HANDOFF_FAULT)' HANDOFF_DIR=$$work \
+	        HANDOFF_VIEWS=$$set HANDOFF_CORNER=$$corner HANDOFF_FAULT='$(HANDOFF_FAULT)' HANDOFF_BALANCE='$(HANDOFF_BALANCE)' HANDOFF_DIR=$$work \
 	            $(handoff_sta) scripts/handoff_test.tcl 2>&1 | tee $$log | grep -E '^handoff:'; \
 	        passed=$$(grep -c '^handoff: PASS ' $$log); \
 	        failed=$$(grep -c '^handoff: FAIL ' $$log); \

@@ -4,9 +4,13 @@ set corner $::env(HANDOFF_CORNER)
 set views $::env(HANDOFF_VIEWS)
 set work $::env(HANDOFF_DIR)
 set fault [expr {[info exists ::env(HANDOFF_FAULT)] ? $::env(HANDOFF_FAULT) : ""}]
+set balance [expr {[info exists ::env(HANDOFF_BALANCE)] ? $::env(HANDOFF_BALANCE) : ""}]
 set cases [file normalize [file join [file dirname [info script]] .. tests cases handoff]]
 set passed 0
 set failed 0
+
+# Clock insertion against the views that the chip's tree is balanced to
+set insertion_ps 10.0
 
 # Agreement with the block's own timing
 # A model figure may differ from the block's by 5 ps either way. Where the model is the more
@@ -92,12 +96,13 @@ set liberty $views/currant_msu_$corner.lib
 set sdc $views/currant_msu_func.sdc
 set reference $views/currant_msu_func_${corner}_ports.tsv
 set top $cases/handoff_top.v
-foreach path [list $lef $liberty $sdc $reference $top $cases/faults.txt] {
+set balance_liberty [expr {$balance ne "" ? "$balance/currant_msu_$corner.lib" : ""}]
+foreach path [concat [list $lef $liberty $sdc $reference $top $cases/faults.txt] $balance_liberty] {
     if {![file isfile $path]} {
         stop "input $path is missing"
     }
 }
-say "testing $views at [string toupper $corner][expr {$fault ne {} ? " with the fault $fault" : {}}]"
+say "testing $views at [string toupper $corner][expr {$balance ne {} ? " in a top balanced to $balance" : {}}][expr {$fault ne {} ? " with the fault $fault" : {}}]"
 
 # Plant a fault
 # A copy of one view gets the change that tests/cases/handoff/faults.txt names.
@@ -123,7 +128,25 @@ if {$fault ne ""} {
         stop "no fault named $fault in $cases/faults.txt"
     }
     lassign $found name view pin
-    if {$view eq "lef"} {
+    if {$view eq "tree"} {
+        # Make the clock late by the amount that the fault names
+        set text [read_text $liberty]
+        set late [lindex $found 2]
+        foreach kind {min max} {
+            set start [regexp -indices -inline [format {timing_type\s*:\s*%s_clock_tree_path;} $kind] $text]
+            if {![llength $start]} {
+                stop "fault $fault: no $kind clock tree path in $liberty"
+            }
+            foreach table {cell_rise cell_fall} {
+                set values [regexp -indices -start [lindex $start 0 1] -inline [format {%s\(\w+\)\s*\{\s*values\("([^"]*)"} $table] $text]
+                lassign [lindex $values 1] first last
+                set shifted [join [lmap value [split [string range $text $first $last] ,] { format %.2f [expr {$value + $late}] }] ,]
+                set text [string replace $text $first $last $shifted]
+            }
+        }
+        set liberty $work/faulty_$corner.lib
+        write_text $liberty $text
+    } elseif {$view eq "lef"} {
         set text [read_text $lef]
         set start [string first "  PIN $pin\n" $text]
         set end [string first "  END $pin\n" $text $start]
@@ -454,6 +477,30 @@ judge [expr {$worst <= $agree_ps}] [format \
     "clock latency %.1f ps (min) and %.1f ps (max) in the model, %.1f ps in the block's sign-off, at a clock slew of %.1f ps" \
     [dict get $latencies min] [dict get $latencies max] $block_latency $slew]
 
+# Balance the top to other views
+# The chip's tree delivers the clock so that the other views' registers tick with the chip's.
+# This block's registers then tick by the difference of the two latencies off the chip's, so the
+# top's registers are clocked that much the other way, and the budgets count from them.
+set shift 0.0
+if {$balance ne ""} {
+    set other [read_text $balance_liberty]
+    if {![regexp [format $tree_pattern max] $other -> template values] ||
+        ![regexp [format $template_pattern $template] $other -> index]} {
+        stop "$balance_liberty states no max clock tree path"
+    }
+    set slews [split $index ,]
+    set times [split $values ,]
+    set step [expr {min(max(0, [lsearch -bisect -real $slews $slew]), [llength $slews] - 2)}]
+    lassign [lrange $slews $step $step+1] slew0 slew1
+    lassign [lrange $times $step $step+1] time0 time1
+    set balanced_latency [expr {$time0 + ($time1 - $time0) * ($slew - $slew0) / ($slew1 - $slew0)}]
+    set shift [expr {$balanced_latency - [dict get $latencies max]}]
+    set_clock_latency $shift [get_pins {launch_*/CLK capture_*/CLK}]
+    judge [expr {abs($shift) <= $insertion_ps}] [format \
+        "clock insertion %.1f ps against %.1f ps in %s, %+.1f ps apart, limit %.0f ps" \
+        [dict get $latencies max] $balanced_latency $balance [expr {-$shift}] $insertion_ps]
+}
+
 # Measure each port
 # An input's figures are its setup and hold times at the block pin and at the driver's input,
 # an output's are its latest and earliest arrival; all count from the block's register clock.
@@ -570,6 +617,8 @@ foreach {name group} $groups {
         if {$side eq "inputs"} {
             lassign [dict get $worst setup] setup setup_pin
             lassign [dict get $worst hold] hold hold_pin
+            set setup [expr {$setup - $shift}]
+            set hold [expr {$hold - $shift}]
             set timed 0
             foreach pin $members {
                 incr timed [dict exists $block_timing port $pin setup]
@@ -582,6 +631,8 @@ foreach {name group} $groups {
         } else {
             lassign [dict get $worst max] latest latest_pin
             lassign [dict get $worst min] earliest earliest_pin
+            set latest [expr {$latest - $shift}]
+            set earliest [expr {$earliest - $shift}]
             judge [expr {$period_left - $latest >= $budget}] [format \
                 "%s outputs clock-to-output: %d ports settle %.1f ps after the mean clock arrival (%s), leaving %.1f ps, budget %d" \
                 $name [llength $members] $latest $latest_pin [expr {$period_left - $latest}] $budget]

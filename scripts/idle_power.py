@@ -402,6 +402,8 @@ def main():
     parser.add_argument("--macro-models", nargs="*", default=sorted(str(p) for p in Path("rtl/macro_models").glob("*.sv")))
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--clock-scale", type=float, default=1.0,
+                        help="bench clock period over the layout's, by which switching and internal power grow")
     args = parser.parse_args()
 
     start = time.time()
@@ -421,6 +423,18 @@ def main():
     except (RuntimeError, OSError, ValueError) as error:
         fail(str(error))
     problems = []
+    bench_power = {window: standard_power(figures[window][0], "total") for window in WINDOWS}
+
+    # Scale the activity to the layout's clock
+    # The power bench runs its clock at 1 ns. A faster grade toggles every net that much more
+    # often, so switching and internal power grow by the ratio of the periods and leakage stays.
+    if args.clock_scale != 1.0:
+        for window in WINDOWS:
+            for group in figures[window][0].values():
+                group["internal"] *= args.clock_scale
+                group["switching"] *= args.clock_scale
+                group["total"] = group["internal"] + group["switching"] + group["leakage"]
+        say(f"switching and internal power scaled by {args.clock_scale:.4f} to the layout's clock")
     power = {window: standard_power(figures[window][0], "total") for window in WINDOWS}
     leakage = {window: standard_power(figures[window][0], "leakage") for window in WINDOWS}
     for window in WINDOWS:
@@ -440,13 +454,13 @@ def main():
                 by_unit, by_kind = breakdown(kinds, read_cell_report(cell_reports[window]))
             except (RuntimeError, OSError) as error:
                 fail(str(error))
-            say(f"{window} power by kind of cell:")
+            say(f"{window} power by kind of cell at the bench's clock:")
             for kind, watts in sorted(by_kind.items(), key=lambda item: -item[1]):
-                say(f"  {kind:<24} {watts * 1e3:8.3f} mW  {watts / power[window]:6.1%}")
-            say(f"{window} power by unit, with the unit's registers on the free clock:")
+                say(f"  {kind:<24} {watts * 1e3:8.3f} mW  {watts / bench_power[window]:6.1%}")
+            say(f"{window} power by unit at the bench's clock, with the unit's registers on the free clock:")
             for unit, watts in sorted(by_unit.items(), key=lambda item: -item[1]):
                 free = sum(1 for owner, kind in kinds.values() if owner == unit and kind == "register, free clock")
-                say(f"  {unit:<24} {watts * 1e3:8.3f} mW  {watts / power[window]:6.1%}  {free:6d}")
+                say(f"  {unit:<24} {watts * 1e3:8.3f} mW  {watts / bench_power[window]:6.1%}  {free:6d}")
 
     # Report the figures
     info = figures["idle"][2]
