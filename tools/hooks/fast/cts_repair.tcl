@@ -1,0 +1,5 @@
+# Fast grade: cts repair
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reset_ports.tcl]
+route_reset_high

@@ -1,0 +1,6 @@
+# Fast grade: detail place
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reset_ports.tcl]
+unbuffer_reset_outputs
+route_reset_high

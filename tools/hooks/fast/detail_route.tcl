@@ -1,0 +1,4 @@
+# Fast grade: detail route
+
+source [file join [file dirname [info script]] reset_ports.tcl]
+route_reset_high
