@@ -133,20 +133,25 @@ clock-check:
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) TIMING_CORNERS=ss $(call pnr_command,scripts/clock_tree.tcl)
 
 # Sign-off
-# Release 1.0 and its revision 1 ECO are rebuilt as their inputs require, the project's own checks
-# of both run first, and then the sign-off of each. The logs go to files, so that the target can
-# run in the background.
+# Release 1.0, its revision 1 ECO and the fast grade are rebuilt as their inputs require, the
+# project's own checks of all three run first, and then the sign-off of each, one at a time,
+# because each takes most of the memory. The logs go to files, so that the target can run in
+# the background.
 SIGNOFF_ARGS ?=
-signoff: gds clock-report scan-shift idle-power xcheck xcheck-netlist views eco-checks
+FAST_DIR = build/fast
+signoff_configs = release_1_0:signoff/currant_msu.toml revision_1:signoff/currant_msu_eco.toml fast_grade:signoff/currant_msu_fast.toml
+signoff: gds clock-report scan-shift idle-power xcheck xcheck-netlist views eco-checks fast-checks
 	$(MAKE) --no-print-directory check-final-vt-mix check-final-floorplan
-	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(VIEWS_DIR) $(ECO_DIR)/views"
-	@echo "signoff: running release 1.0, log in $(LOG_DIR)/signoff.log"
-	@signoff run signoff/currant_msu.toml $(SIGNOFF_ARGS) < /dev/null > $(LOG_DIR)/signoff.log 2>&1; release=$$?; \
-	    echo "signoff: release 1.0: $$(tail -n 1 $(LOG_DIR)/signoff.log)"; \
-	    echo "signoff: running revision 1, log in $(LOG_DIR)/signoff_eco.log"; \
-	    signoff run signoff/currant_msu_eco.toml $(SIGNOFF_ARGS) < /dev/null > $(LOG_DIR)/signoff_eco.log 2>&1; eco=$$?; \
-	    echo "signoff: revision 1: $$(tail -n 1 $(LOG_DIR)/signoff_eco.log)"; \
-	    [ $$release -eq 0 ] && [ $$eco -eq 0 ]
+	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(VIEWS_DIR) $(ECO_DIR)/views $(FAST_DIR)/views"
+	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(FAST_DIR)/views" HANDOFF_BALANCE=views
+	@status=0; \
+	for entry in $(signoff_configs); do \
+	    name=$${entry%%:*}; config=$${entry#*:}; log=$(LOG_DIR)/signoff_$$name.log; \
+	    echo "signoff: running $$config, log in $$log"; \
+	    signoff run $$config $(SIGNOFF_ARGS) < /dev/null > $$log 2>&1 || status=1; \
+	    echo "signoff: $$name: $$(tail -n 1 $$log)"; \
+	done; \
+	exit $$status
 
 # Fast grade
 # Revision 1's sources are copied and patched into build/fast/src, the pins are read from

@@ -18,116 +18,170 @@ workload = "test=workload"
 # 64, 104 and 144 um, crossing every M7 strap of their net. scripts/ir_offsets.py --write-offset
 # writes these lists from the final DEF.
 sources.VDD = [
-    ["M7", 3.832, 4.0], ["M7", 7.432, 4.0], ["M7", 11.032, 4.0], ["M7", 14.632, 4.0], ["M7", 18.232, 4.0],
-    ["M7", 21.832, 4.0], ["M7", 25.432, 4.0], ["M7", 29.032, 4.0], ["M7", 32.632, 4.0], ["M7", 36.232, 4.0],
-    ["M7", 39.832, 4.0], ["M7", 43.432, 4.0], ["M7", 47.032, 4.0], ["M7", 50.632, 4.0], ["M7", 54.232, 4.0],
-    ["M7", 57.832, 4.0], ["M7", 61.432, 4.0], ["M7", 65.032, 4.0], ["M7", 68.632, 4.0], ["M7", 72.232, 4.0],
-    ["M7", 75.832, 4.0], ["M7", 79.432, 4.0], ["M7", 83.032, 4.0], ["M7", 86.632, 4.0], ["M7", 90.232, 4.0],
-    ["M7", 93.832, 4.0], ["M7", 97.432, 4.0], ["M7", 101.032, 4.0], ["M7", 104.632, 4.0], ["M7", 108.232, 4.0],
-    ["M7", 111.832, 4.0], ["M7", 115.432, 4.0], ["M7", 119.032, 4.0], ["M7", 122.632, 4.0], ["M7", 126.232, 4.0],
-    ["M7", 129.832, 4.0], ["M7", 133.432, 4.0], ["M7", 137.032, 4.0], ["M7", 140.632, 4.0], ["M7", 144.232, 4.0],
-    ["M7", 147.832, 4.0], ["M7", 151.432, 4.0], ["M7", 155.032, 4.0], ["M7", 158.632, 4.0], ["M7", 162.232, 4.0],
-    ["M7", 165.832, 4.0], ["M7", 169.432, 4.0], ["M7", 173.032, 4.0], ["M7", 176.632, 4.0], ["M7", 180.232, 4.0],
-    ["M7", 183.832, 4.0], ["M7", 187.432, 4.0], ["M7", 191.032, 4.0], ["M7", 194.632, 4.0], ["M7", 198.232, 4.0],
-    ["M7", 201.832, 4.0], ["M7", 205.432, 4.0], ["M7", 209.032, 4.0], ["M7", 212.632, 4.0], ["M7", 216.232, 4.0],
-    ["M7", 219.832, 4.0], ["M7", 223.432, 4.0], ["M7", 227.032, 4.0], ["M7", 230.632, 4.0], ["M7", 234.232, 4.0],
-    ["M7", 237.832, 4.0], ["M7", 241.432, 4.0], ["M7", 245.032, 4.0], ["M7", 3.832, 44.0], ["M7", 7.432, 44.0],
-    ["M7", 11.032, 44.0], ["M7", 14.632, 44.0], ["M7", 18.232, 44.0], ["M7", 21.832, 44.0], ["M7", 25.432, 44.0],
-    ["M7", 29.032, 44.0], ["M7", 32.632, 44.0], ["M7", 36.232, 44.0], ["M7", 39.832, 44.0], ["M7", 43.432, 44.0],
-    ["M7", 47.032, 44.0], ["M7", 50.632, 44.0], ["M7", 54.232, 44.0], ["M7", 57.832, 44.0], ["M7", 61.432, 44.0],
-    ["M7", 65.032, 44.0], ["M7", 68.632, 44.0], ["M7", 72.232, 44.0], ["M7", 75.832, 44.0], ["M7", 79.432, 44.0],
-    ["M7", 83.032, 44.0], ["M7", 86.632, 44.0], ["M7", 90.232, 44.0], ["M7", 93.832, 44.0], ["M7", 97.432, 44.0],
-    ["M7", 101.032, 44.0], ["M7", 104.632, 44.0], ["M7", 108.232, 44.0], ["M7", 111.832, 44.0], ["M7", 115.432, 44.0],
-    ["M7", 119.032, 44.0], ["M7", 122.632, 44.0], ["M7", 126.232, 44.0], ["M7", 129.832, 44.0], ["M7", 133.432, 44.0],
-    ["M7", 137.032, 44.0], ["M7", 140.632, 44.0], ["M7", 144.232, 44.0], ["M7", 147.832, 44.0], ["M7", 151.432, 44.0],
-    ["M7", 155.032, 44.0], ["M7", 158.632, 44.0], ["M7", 162.232, 44.0], ["M7", 165.832, 44.0], ["M7", 169.432, 44.0],
-    ["M7", 173.032, 44.0], ["M7", 176.632, 44.0], ["M7", 180.232, 44.0], ["M7", 183.832, 44.0], ["M7", 187.432, 44.0],
-    ["M7", 191.032, 44.0], ["M7", 194.632, 44.0], ["M7", 198.232, 44.0], ["M7", 201.832, 44.0], ["M7", 205.432, 44.0],
-    ["M7", 209.032, 44.0], ["M7", 212.632, 44.0], ["M7", 216.232, 44.0], ["M7", 219.832, 44.0], ["M7", 223.432, 44.0],
-    ["M7", 227.032, 44.0], ["M7", 230.632, 44.0], ["M7", 234.232, 44.0], ["M7", 237.832, 44.0], ["M7", 241.432, 44.0],
-    ["M7", 245.032, 44.0], ["M7", 3.832, 84.0], ["M7", 7.432, 84.0], ["M7", 11.032, 84.0], ["M7", 14.632, 84.0],
-    ["M7", 18.232, 84.0], ["M7", 21.832, 84.0], ["M7", 25.432, 84.0], ["M7", 29.032, 84.0], ["M7", 32.632, 84.0],
-    ["M7", 36.232, 84.0], ["M7", 39.832, 84.0], ["M7", 43.432, 84.0], ["M7", 47.032, 84.0], ["M7", 50.632, 84.0],
-    ["M7", 54.232, 84.0], ["M7", 57.832, 84.0], ["M7", 61.432, 84.0], ["M7", 65.032, 84.0], ["M7", 68.632, 84.0],
-    ["M7", 72.232, 84.0], ["M7", 75.832, 84.0], ["M7", 79.432, 84.0], ["M7", 83.032, 84.0], ["M7", 86.632, 84.0],
-    ["M7", 90.232, 84.0], ["M7", 93.832, 84.0], ["M7", 97.432, 84.0], ["M7", 101.032, 84.0], ["M7", 104.632, 84.0],
-    ["M7", 108.232, 84.0], ["M7", 111.832, 84.0], ["M7", 115.432, 84.0], ["M7", 119.032, 84.0], ["M7", 122.632, 84.0],
-    ["M7", 126.232, 84.0], ["M7", 129.832, 84.0], ["M7", 133.432, 84.0], ["M7", 137.032, 84.0], ["M7", 140.632, 84.0],
-    ["M7", 144.232, 84.0], ["M7", 147.832, 84.0], ["M7", 151.432, 84.0], ["M7", 155.032, 84.0], ["M7", 158.632, 84.0],
-    ["M7", 162.232, 84.0], ["M7", 165.832, 84.0], ["M7", 169.432, 84.0], ["M7", 173.032, 84.0], ["M7", 176.632, 84.0],
-    ["M7", 180.232, 84.0], ["M7", 183.832, 84.0], ["M7", 187.432, 84.0], ["M7", 191.032, 84.0], ["M7", 194.632, 84.0],
-    ["M7", 198.232, 84.0], ["M7", 201.832, 84.0], ["M7", 205.432, 84.0], ["M7", 209.032, 84.0], ["M7", 212.632, 84.0],
-    ["M7", 216.232, 84.0], ["M7", 219.832, 84.0], ["M7", 223.432, 84.0], ["M7", 227.032, 84.0], ["M7", 230.632, 84.0],
-    ["M7", 234.232, 84.0], ["M7", 237.832, 84.0], ["M7", 241.432, 84.0], ["M7", 245.032, 84.0], ["M7", 3.832, 124.0],
-    ["M7", 7.432, 124.0], ["M7", 11.032, 124.0], ["M7", 14.632, 124.0], ["M7", 18.232, 124.0], ["M7", 21.832, 124.0],
-    ["M7", 25.432, 124.0], ["M7", 29.032, 124.0], ["M7", 32.632, 124.0], ["M7", 36.232, 124.0], ["M7", 39.832, 124.0],
-    ["M7", 43.432, 124.0], ["M7", 47.032, 124.0], ["M7", 50.632, 124.0], ["M7", 54.232, 124.0], ["M7", 57.832, 124.0],
-    ["M7", 61.432, 124.0], ["M7", 65.032, 124.0], ["M7", 68.632, 124.0], ["M7", 72.232, 124.0], ["M7", 75.832, 124.0],
-    ["M7", 79.432, 124.0], ["M7", 83.032, 124.0], ["M7", 86.632, 124.0], ["M7", 90.232, 124.0], ["M7", 93.832, 124.0],
-    ["M7", 97.432, 124.0], ["M7", 101.032, 124.0], ["M7", 104.632, 124.0], ["M7", 108.232, 124.0], ["M7", 111.832, 124.0],
-    ["M7", 115.432, 124.0], ["M7", 119.032, 124.0], ["M7", 122.632, 124.0], ["M7", 126.232, 124.0], ["M7", 129.832, 124.0],
-    ["M7", 133.432, 124.0], ["M7", 137.032, 124.0], ["M7", 140.632, 124.0], ["M7", 144.232, 124.0], ["M7", 147.832, 124.0],
-    ["M7", 151.432, 124.0], ["M7", 155.032, 124.0], ["M7", 158.632, 124.0], ["M7", 162.232, 124.0], ["M7", 165.832, 124.0],
-    ["M7", 169.432, 124.0], ["M7", 173.032, 124.0], ["M7", 176.632, 124.0], ["M7", 180.232, 124.0], ["M7", 183.832, 124.0],
-    ["M7", 187.432, 124.0], ["M7", 191.032, 124.0], ["M7", 194.632, 124.0], ["M7", 198.232, 124.0], ["M7", 201.832, 124.0],
-    ["M7", 205.432, 124.0], ["M7", 209.032, 124.0], ["M7", 212.632, 124.0], ["M7", 216.232, 124.0], ["M7", 219.832, 124.0],
-    ["M7", 223.432, 124.0], ["M7", 227.032, 124.0], ["M7", 230.632, 124.0], ["M7", 234.232, 124.0], ["M7", 237.832, 124.0],
-    ["M7", 241.432, 124.0], ["M7", 245.032, 124.0],
+    ["M7", 3.832, 4.0], ["M7", 6.232, 4.0], ["M7", 8.632, 4.0], ["M7", 11.032, 4.0], ["M7", 13.432, 4.0],
+    ["M7", 15.832, 4.0], ["M7", 18.232, 4.0], ["M7", 20.632, 4.0], ["M7", 23.032, 4.0], ["M7", 25.432, 4.0],
+    ["M7", 27.832, 4.0], ["M7", 30.232, 4.0], ["M7", 32.632, 4.0], ["M7", 35.032, 4.0], ["M7", 37.432, 4.0],
+    ["M7", 39.832, 4.0], ["M7", 42.232, 4.0], ["M7", 44.632, 4.0], ["M7", 47.032, 4.0], ["M7", 49.432, 4.0],
+    ["M7", 51.832, 4.0], ["M7", 54.232, 4.0], ["M7", 56.632, 4.0], ["M7", 59.032, 4.0], ["M7", 61.432, 4.0],
+    ["M7", 63.832, 4.0], ["M7", 66.232, 4.0], ["M7", 68.632, 4.0], ["M7", 71.032, 4.0], ["M7", 73.432, 4.0],
+    ["M7", 75.832, 4.0], ["M7", 78.232, 4.0], ["M7", 80.632, 4.0], ["M7", 83.032, 4.0], ["M7", 85.432, 4.0],
+    ["M7", 87.832, 4.0], ["M7", 90.232, 4.0], ["M7", 92.632, 4.0], ["M7", 95.032, 4.0], ["M7", 97.432, 4.0],
+    ["M7", 99.832, 4.0], ["M7", 102.232, 4.0], ["M7", 104.632, 4.0], ["M7", 107.032, 4.0], ["M7", 109.432, 4.0],
+    ["M7", 111.832, 4.0], ["M7", 114.232, 4.0], ["M7", 116.632, 4.0], ["M7", 119.032, 4.0], ["M7", 121.432, 4.0],
+    ["M7", 123.832, 4.0], ["M7", 126.232, 4.0], ["M7", 128.632, 4.0], ["M7", 131.032, 4.0], ["M7", 133.432, 4.0],
+    ["M7", 135.832, 4.0], ["M7", 138.232, 4.0], ["M7", 140.632, 4.0], ["M7", 143.032, 4.0], ["M7", 145.432, 4.0],
+    ["M7", 147.832, 4.0], ["M7", 150.232, 4.0], ["M7", 152.632, 4.0], ["M7", 155.032, 4.0], ["M7", 157.432, 4.0],
+    ["M7", 159.832, 4.0], ["M7", 162.232, 4.0], ["M7", 164.632, 4.0], ["M7", 167.032, 4.0], ["M7", 169.432, 4.0],
+    ["M7", 171.832, 4.0], ["M7", 174.232, 4.0], ["M7", 176.632, 4.0], ["M7", 179.032, 4.0], ["M7", 181.432, 4.0],
+    ["M7", 183.832, 4.0], ["M7", 186.232, 4.0], ["M7", 188.632, 4.0], ["M7", 191.032, 4.0], ["M7", 193.432, 4.0],
+    ["M7", 195.832, 4.0], ["M7", 198.232, 4.0], ["M7", 200.632, 4.0], ["M7", 203.032, 4.0], ["M7", 205.432, 4.0],
+    ["M7", 207.832, 4.0], ["M7", 210.232, 4.0], ["M7", 212.632, 4.0], ["M7", 215.032, 4.0], ["M7", 217.432, 4.0],
+    ["M7", 219.832, 4.0], ["M7", 222.232, 4.0], ["M7", 224.632, 4.0], ["M7", 227.032, 4.0], ["M7", 229.432, 4.0],
+    ["M7", 231.832, 4.0], ["M7", 234.232, 4.0], ["M7", 236.632, 4.0], ["M7", 239.032, 4.0], ["M7", 241.432, 4.0],
+    ["M7", 243.832, 4.0], ["M7", 246.232, 4.0], ["M7", 3.832, 44.0], ["M7", 6.232, 44.0], ["M7", 8.632, 44.0],
+    ["M7", 11.032, 44.0], ["M7", 13.432, 44.0], ["M7", 15.832, 44.0], ["M7", 18.232, 44.0], ["M7", 20.632, 44.0],
+    ["M7", 23.032, 44.0], ["M7", 25.432, 44.0], ["M7", 27.832, 44.0], ["M7", 30.232, 44.0], ["M7", 32.632, 44.0],
+    ["M7", 35.032, 44.0], ["M7", 37.432, 44.0], ["M7", 39.832, 44.0], ["M7", 42.232, 44.0], ["M7", 44.632, 44.0],
+    ["M7", 47.032, 44.0], ["M7", 49.432, 44.0], ["M7", 51.832, 44.0], ["M7", 54.232, 44.0], ["M7", 56.632, 44.0],
+    ["M7", 59.032, 44.0], ["M7", 61.432, 44.0], ["M7", 63.832, 44.0], ["M7", 66.232, 44.0], ["M7", 68.632, 44.0],
+    ["M7", 71.032, 44.0], ["M7", 73.432, 44.0], ["M7", 75.832, 44.0], ["M7", 78.232, 44.0], ["M7", 80.632, 44.0],
+    ["M7", 83.032, 44.0], ["M7", 85.432, 44.0], ["M7", 87.832, 44.0], ["M7", 90.232, 44.0], ["M7", 92.632, 44.0],
+    ["M7", 95.032, 44.0], ["M7", 97.432, 44.0], ["M7", 99.832, 44.0], ["M7", 102.232, 44.0], ["M7", 104.632, 44.0],
+    ["M7", 107.032, 44.0], ["M7", 109.432, 44.0], ["M7", 111.832, 44.0], ["M7", 114.232, 44.0], ["M7", 116.632, 44.0],
+    ["M7", 119.032, 44.0], ["M7", 121.432, 44.0], ["M7", 123.832, 44.0], ["M7", 126.232, 44.0], ["M7", 128.632, 44.0],
+    ["M7", 131.032, 44.0], ["M7", 133.432, 44.0], ["M7", 135.832, 44.0], ["M7", 138.232, 44.0], ["M7", 140.632, 44.0],
+    ["M7", 143.032, 44.0], ["M7", 145.432, 44.0], ["M7", 147.832, 44.0], ["M7", 150.232, 44.0], ["M7", 152.632, 44.0],
+    ["M7", 155.032, 44.0], ["M7", 157.432, 44.0], ["M7", 159.832, 44.0], ["M7", 162.232, 44.0], ["M7", 164.632, 44.0],
+    ["M7", 167.032, 44.0], ["M7", 169.432, 44.0], ["M7", 171.832, 44.0], ["M7", 174.232, 44.0], ["M7", 176.632, 44.0],
+    ["M7", 179.032, 44.0], ["M7", 181.432, 44.0], ["M7", 183.832, 44.0], ["M7", 186.232, 44.0], ["M7", 188.632, 44.0],
+    ["M7", 191.032, 44.0], ["M7", 193.432, 44.0], ["M7", 195.832, 44.0], ["M7", 198.232, 44.0], ["M7", 200.632, 44.0],
+    ["M7", 203.032, 44.0], ["M7", 205.432, 44.0], ["M7", 207.832, 44.0], ["M7", 210.232, 44.0], ["M7", 212.632, 44.0],
+    ["M7", 215.032, 44.0], ["M7", 217.432, 44.0], ["M7", 219.832, 44.0], ["M7", 222.232, 44.0], ["M7", 224.632, 44.0],
+    ["M7", 227.032, 44.0], ["M7", 229.432, 44.0], ["M7", 231.832, 44.0], ["M7", 234.232, 44.0], ["M7", 236.632, 44.0],
+    ["M7", 239.032, 44.0], ["M7", 241.432, 44.0], ["M7", 243.832, 44.0], ["M7", 246.232, 44.0], ["M7", 3.832, 84.0],
+    ["M7", 6.232, 84.0], ["M7", 8.632, 84.0], ["M7", 11.032, 84.0], ["M7", 13.432, 84.0], ["M7", 15.832, 84.0],
+    ["M7", 18.232, 84.0], ["M7", 20.632, 84.0], ["M7", 23.032, 84.0], ["M7", 25.432, 84.0], ["M7", 27.832, 84.0],
+    ["M7", 30.232, 84.0], ["M7", 32.632, 84.0], ["M7", 35.032, 84.0], ["M7", 37.432, 84.0], ["M7", 39.832, 84.0],
+    ["M7", 42.232, 84.0], ["M7", 44.632, 84.0], ["M7", 47.032, 84.0], ["M7", 49.432, 84.0], ["M7", 51.832, 84.0],
+    ["M7", 54.232, 84.0], ["M7", 56.632, 84.0], ["M7", 59.032, 84.0], ["M7", 61.432, 84.0], ["M7", 63.832, 84.0],
+    ["M7", 66.232, 84.0], ["M7", 68.632, 84.0], ["M7", 71.032, 84.0], ["M7", 73.432, 84.0], ["M7", 75.832, 84.0],
+    ["M7", 78.232, 84.0], ["M7", 80.632, 84.0], ["M7", 83.032, 84.0], ["M7", 85.432, 84.0], ["M7", 87.832, 84.0],
+    ["M7", 90.232, 84.0], ["M7", 92.632, 84.0], ["M7", 95.032, 84.0], ["M7", 97.432, 84.0], ["M7", 99.832, 84.0],
+    ["M7", 102.232, 84.0], ["M7", 104.632, 84.0], ["M7", 107.032, 84.0], ["M7", 109.432, 84.0], ["M7", 111.832, 84.0],
+    ["M7", 114.232, 84.0], ["M7", 116.632, 84.0], ["M7", 119.032, 84.0], ["M7", 121.432, 84.0], ["M7", 123.832, 84.0],
+    ["M7", 126.232, 84.0], ["M7", 128.632, 84.0], ["M7", 131.032, 84.0], ["M7", 133.432, 84.0], ["M7", 135.832, 84.0],
+    ["M7", 138.232, 84.0], ["M7", 140.632, 84.0], ["M7", 143.032, 84.0], ["M7", 145.432, 84.0], ["M7", 147.832, 84.0],
+    ["M7", 150.232, 84.0], ["M7", 152.632, 84.0], ["M7", 155.032, 84.0], ["M7", 157.432, 84.0], ["M7", 159.832, 84.0],
+    ["M7", 162.232, 84.0], ["M7", 164.632, 84.0], ["M7", 167.032, 84.0], ["M7", 169.432, 84.0], ["M7", 171.832, 84.0],
+    ["M7", 174.232, 84.0], ["M7", 176.632, 84.0], ["M7", 179.032, 84.0], ["M7", 181.432, 84.0], ["M7", 183.832, 84.0],
+    ["M7", 186.232, 84.0], ["M7", 188.632, 84.0], ["M7", 191.032, 84.0], ["M7", 193.432, 84.0], ["M7", 195.832, 84.0],
+    ["M7", 198.232, 84.0], ["M7", 200.632, 84.0], ["M7", 203.032, 84.0], ["M7", 205.432, 84.0], ["M7", 207.832, 84.0],
+    ["M7", 210.232, 84.0], ["M7", 212.632, 84.0], ["M7", 215.032, 84.0], ["M7", 217.432, 84.0], ["M7", 219.832, 84.0],
+    ["M7", 222.232, 84.0], ["M7", 224.632, 84.0], ["M7", 227.032, 84.0], ["M7", 229.432, 84.0], ["M7", 231.832, 84.0],
+    ["M7", 234.232, 84.0], ["M7", 236.632, 84.0], ["M7", 239.032, 84.0], ["M7", 241.432, 84.0], ["M7", 243.832, 84.0],
+    ["M7", 246.232, 84.0], ["M7", 3.832, 124.0], ["M7", 6.232, 124.0], ["M7", 8.632, 124.0], ["M7", 11.032, 124.0],
+    ["M7", 13.432, 124.0], ["M7", 15.832, 124.0], ["M7", 18.232, 124.0], ["M7", 20.632, 124.0], ["M7", 23.032, 124.0],
+    ["M7", 25.432, 124.0], ["M7", 27.832, 124.0], ["M7", 30.232, 124.0], ["M7", 32.632, 124.0], ["M7", 35.032, 124.0],
+    ["M7", 37.432, 124.0], ["M7", 39.832, 124.0], ["M7", 42.232, 124.0], ["M7", 44.632, 124.0], ["M7", 47.032, 124.0],
+    ["M7", 49.432, 124.0], ["M7", 51.832, 124.0], ["M7", 54.232, 124.0], ["M7", 56.632, 124.0], ["M7", 59.032, 124.0],
+    ["M7", 61.432, 124.0], ["M7", 63.832, 124.0], ["M7", 66.232, 124.0], ["M7", 68.632, 124.0], ["M7", 71.032, 124.0],
+    ["M7", 73.432, 124.0], ["M7", 75.832, 124.0], ["M7", 78.232, 124.0], ["M7", 80.632, 124.0], ["M7", 83.032, 124.0],
+    ["M7", 85.432, 124.0], ["M7", 87.832, 124.0], ["M7", 90.232, 124.0], ["M7", 92.632, 124.0], ["M7", 95.032, 124.0],
+    ["M7", 97.432, 124.0], ["M7", 99.832, 124.0], ["M7", 102.232, 124.0], ["M7", 104.632, 124.0], ["M7", 107.032, 124.0],
+    ["M7", 109.432, 124.0], ["M7", 111.832, 124.0], ["M7", 114.232, 124.0], ["M7", 116.632, 124.0], ["M7", 119.032, 124.0],
+    ["M7", 121.432, 124.0], ["M7", 123.832, 124.0], ["M7", 126.232, 124.0], ["M7", 128.632, 124.0], ["M7", 131.032, 124.0],
+    ["M7", 133.432, 124.0], ["M7", 135.832, 124.0], ["M7", 138.232, 124.0], ["M7", 140.632, 124.0], ["M7", 143.032, 124.0],
+    ["M7", 145.432, 124.0], ["M7", 147.832, 124.0], ["M7", 150.232, 124.0], ["M7", 152.632, 124.0], ["M7", 155.032, 124.0],
+    ["M7", 157.432, 124.0], ["M7", 159.832, 124.0], ["M7", 162.232, 124.0], ["M7", 164.632, 124.0], ["M7", 167.032, 124.0],
+    ["M7", 169.432, 124.0], ["M7", 171.832, 124.0], ["M7", 174.232, 124.0], ["M7", 176.632, 124.0], ["M7", 179.032, 124.0],
+    ["M7", 181.432, 124.0], ["M7", 183.832, 124.0], ["M7", 186.232, 124.0], ["M7", 188.632, 124.0], ["M7", 191.032, 124.0],
+    ["M7", 193.432, 124.0], ["M7", 195.832, 124.0], ["M7", 198.232, 124.0], ["M7", 200.632, 124.0], ["M7", 203.032, 124.0],
+    ["M7", 205.432, 124.0], ["M7", 207.832, 124.0], ["M7", 210.232, 124.0], ["M7", 212.632, 124.0], ["M7", 215.032, 124.0],
+    ["M7", 217.432, 124.0], ["M7", 219.832, 124.0], ["M7", 222.232, 124.0], ["M7", 224.632, 124.0], ["M7", 227.032, 124.0],
+    ["M7", 229.432, 124.0], ["M7", 231.832, 124.0], ["M7", 234.232, 124.0], ["M7", 236.632, 124.0], ["M7", 239.032, 124.0],
+    ["M7", 241.432, 124.0], ["M7", 243.832, 124.0], ["M7", 246.232, 124.0],
 ]
 sources.VSS = [
-    ["M7", 3.160, 24.0], ["M7", 6.760, 24.0], ["M7", 10.360, 24.0], ["M7", 13.960, 24.0], ["M7", 17.560, 24.0],
-    ["M7", 21.160, 24.0], ["M7", 24.760, 24.0], ["M7", 28.360, 24.0], ["M7", 31.960, 24.0], ["M7", 35.560, 24.0],
-    ["M7", 39.160, 24.0], ["M7", 42.760, 24.0], ["M7", 46.360, 24.0], ["M7", 49.960, 24.0], ["M7", 53.560, 24.0],
-    ["M7", 57.160, 24.0], ["M7", 60.760, 24.0], ["M7", 64.360, 24.0], ["M7", 67.960, 24.0], ["M7", 71.560, 24.0],
-    ["M7", 75.160, 24.0], ["M7", 78.760, 24.0], ["M7", 82.360, 24.0], ["M7", 85.960, 24.0], ["M7", 89.560, 24.0],
-    ["M7", 93.160, 24.0], ["M7", 96.760, 24.0], ["M7", 100.360, 24.0], ["M7", 103.960, 24.0], ["M7", 107.560, 24.0],
-    ["M7", 111.160, 24.0], ["M7", 114.760, 24.0], ["M7", 118.360, 24.0], ["M7", 121.960, 24.0], ["M7", 125.560, 24.0],
-    ["M7", 129.160, 24.0], ["M7", 132.760, 24.0], ["M7", 136.360, 24.0], ["M7", 139.960, 24.0], ["M7", 143.560, 24.0],
-    ["M7", 147.160, 24.0], ["M7", 150.760, 24.0], ["M7", 154.360, 24.0], ["M7", 157.960, 24.0], ["M7", 161.560, 24.0],
-    ["M7", 165.160, 24.0], ["M7", 168.760, 24.0], ["M7", 172.360, 24.0], ["M7", 175.960, 24.0], ["M7", 179.560, 24.0],
-    ["M7", 183.160, 24.0], ["M7", 186.760, 24.0], ["M7", 190.360, 24.0], ["M7", 193.960, 24.0], ["M7", 197.560, 24.0],
-    ["M7", 201.160, 24.0], ["M7", 204.760, 24.0], ["M7", 208.360, 24.0], ["M7", 211.960, 24.0], ["M7", 215.560, 24.0],
-    ["M7", 219.160, 24.0], ["M7", 222.760, 24.0], ["M7", 226.360, 24.0], ["M7", 229.960, 24.0], ["M7", 233.560, 24.0],
-    ["M7", 237.160, 24.0], ["M7", 240.760, 24.0], ["M7", 244.360, 24.0], ["M7", 3.160, 64.0], ["M7", 6.760, 64.0],
-    ["M7", 10.360, 64.0], ["M7", 13.960, 64.0], ["M7", 17.560, 64.0], ["M7", 21.160, 64.0], ["M7", 24.760, 64.0],
-    ["M7", 28.360, 64.0], ["M7", 31.960, 64.0], ["M7", 35.560, 64.0], ["M7", 39.160, 64.0], ["M7", 42.760, 64.0],
-    ["M7", 46.360, 64.0], ["M7", 49.960, 64.0], ["M7", 53.560, 64.0], ["M7", 57.160, 64.0], ["M7", 60.760, 64.0],
-    ["M7", 64.360, 64.0], ["M7", 67.960, 64.0], ["M7", 71.560, 64.0], ["M7", 75.160, 64.0], ["M7", 78.760, 64.0],
-    ["M7", 82.360, 64.0], ["M7", 85.960, 64.0], ["M7", 89.560, 64.0], ["M7", 93.160, 64.0], ["M7", 96.760, 64.0],
-    ["M7", 100.360, 64.0], ["M7", 103.960, 64.0], ["M7", 107.560, 64.0], ["M7", 111.160, 64.0], ["M7", 114.760, 64.0],
-    ["M7", 118.360, 64.0], ["M7", 121.960, 64.0], ["M7", 125.560, 64.0], ["M7", 129.160, 64.0], ["M7", 132.760, 64.0],
-    ["M7", 136.360, 64.0], ["M7", 139.960, 64.0], ["M7", 143.560, 64.0], ["M7", 147.160, 64.0], ["M7", 150.760, 64.0],
-    ["M7", 154.360, 64.0], ["M7", 157.960, 64.0], ["M7", 161.560, 64.0], ["M7", 165.160, 64.0], ["M7", 168.760, 64.0],
-    ["M7", 172.360, 64.0], ["M7", 175.960, 64.0], ["M7", 179.560, 64.0], ["M7", 183.160, 64.0], ["M7", 186.760, 64.0],
-    ["M7", 190.360, 64.0], ["M7", 193.960, 64.0], ["M7", 197.560, 64.0], ["M7", 201.160, 64.0], ["M7", 204.760, 64.0],
-    ["M7", 208.360, 64.0], ["M7", 211.960, 64.0], ["M7", 215.560, 64.0], ["M7", 219.160, 64.0], ["M7", 222.760, 64.0],
-    ["M7", 226.360, 64.0], ["M7", 229.960, 64.0], ["M7", 233.560, 64.0], ["M7", 237.160, 64.0], ["M7", 240.760, 64.0],
-    ["M7", 244.360, 64.0], ["M7", 3.160, 104.0], ["M7", 6.760, 104.0], ["M7", 10.360, 104.0], ["M7", 13.960, 104.0],
-    ["M7", 17.560, 104.0], ["M7", 21.160, 104.0], ["M7", 24.760, 104.0], ["M7", 28.360, 104.0], ["M7", 31.960, 104.0],
-    ["M7", 35.560, 104.0], ["M7", 39.160, 104.0], ["M7", 42.760, 104.0], ["M7", 46.360, 104.0], ["M7", 49.960, 104.0],
-    ["M7", 53.560, 104.0], ["M7", 57.160, 104.0], ["M7", 60.760, 104.0], ["M7", 64.360, 104.0], ["M7", 67.960, 104.0],
-    ["M7", 71.560, 104.0], ["M7", 75.160, 104.0], ["M7", 78.760, 104.0], ["M7", 82.360, 104.0], ["M7", 85.960, 104.0],
-    ["M7", 89.560, 104.0], ["M7", 93.160, 104.0], ["M7", 96.760, 104.0], ["M7", 100.360, 104.0], ["M7", 103.960, 104.0],
-    ["M7", 107.560, 104.0], ["M7", 111.160, 104.0], ["M7", 114.760, 104.0], ["M7", 118.360, 104.0], ["M7", 121.960, 104.0],
-    ["M7", 125.560, 104.0], ["M7", 129.160, 104.0], ["M7", 132.760, 104.0], ["M7", 136.360, 104.0], ["M7", 139.960, 104.0],
-    ["M7", 143.560, 104.0], ["M7", 147.160, 104.0], ["M7", 150.760, 104.0], ["M7", 154.360, 104.0], ["M7", 157.960, 104.0],
-    ["M7", 161.560, 104.0], ["M7", 165.160, 104.0], ["M7", 168.760, 104.0], ["M7", 172.360, 104.0], ["M7", 175.960, 104.0],
-    ["M7", 179.560, 104.0], ["M7", 183.160, 104.0], ["M7", 186.760, 104.0], ["M7", 190.360, 104.0], ["M7", 193.960, 104.0],
-    ["M7", 197.560, 104.0], ["M7", 201.160, 104.0], ["M7", 204.760, 104.0], ["M7", 208.360, 104.0], ["M7", 211.960, 104.0],
-    ["M7", 215.560, 104.0], ["M7", 219.160, 104.0], ["M7", 222.760, 104.0], ["M7", 226.360, 104.0], ["M7", 229.960, 104.0],
-    ["M7", 233.560, 104.0], ["M7", 237.160, 104.0], ["M7", 240.760, 104.0], ["M7", 244.360, 104.0], ["M7", 3.160, 144.0],
-    ["M7", 6.760, 144.0], ["M7", 10.360, 144.0], ["M7", 13.960, 144.0], ["M7", 17.560, 144.0], ["M7", 21.160, 144.0],
-    ["M7", 24.760, 144.0], ["M7", 28.360, 144.0], ["M7", 31.960, 144.0], ["M7", 35.560, 144.0], ["M7", 39.160, 144.0],
-    ["M7", 42.760, 144.0], ["M7", 46.360, 144.0], ["M7", 49.960, 144.0], ["M7", 53.560, 144.0], ["M7", 57.160, 144.0],
-    ["M7", 60.760, 144.0], ["M7", 64.360, 144.0], ["M7", 67.960, 144.0], ["M7", 71.560, 144.0], ["M7", 75.160, 144.0],
-    ["M7", 78.760, 144.0], ["M7", 82.360, 144.0], ["M7", 85.960, 144.0], ["M7", 89.560, 144.0], ["M7", 93.160, 144.0],
-    ["M7", 96.760, 144.0], ["M7", 100.360, 144.0], ["M7", 103.960, 144.0], ["M7", 107.560, 144.0], ["M7", 111.160, 144.0],
-    ["M7", 114.760, 144.0], ["M7", 118.360, 144.0], ["M7", 121.960, 144.0], ["M7", 125.560, 144.0], ["M7", 129.160, 144.0],
-    ["M7", 132.760, 144.0], ["M7", 136.360, 144.0], ["M7", 139.960, 144.0], ["M7", 143.560, 144.0], ["M7", 147.160, 144.0],
-    ["M7", 150.760, 144.0], ["M7", 154.360, 144.0], ["M7", 157.960, 144.0], ["M7", 161.560, 144.0], ["M7", 165.160, 144.0],
-    ["M7", 168.760, 144.0], ["M7", 172.360, 144.0], ["M7", 175.960, 144.0], ["M7", 179.560, 144.0], ["M7", 183.160, 144.0],
-    ["M7", 186.760, 144.0], ["M7", 190.360, 144.0], ["M7", 193.960, 144.0], ["M7", 197.560, 144.0], ["M7", 201.160, 144.0],
-    ["M7", 204.760, 144.0], ["M7", 208.360, 144.0], ["M7", 211.960, 144.0], ["M7", 215.560, 144.0], ["M7", 219.160, 144.0],
-    ["M7", 222.760, 144.0], ["M7", 226.360, 144.0], ["M7", 229.960, 144.0], ["M7", 233.560, 144.0], ["M7", 237.160, 144.0],
-    ["M7", 240.760, 144.0], ["M7", 244.360, 144.0],
+    ["M7", 3.160, 24.0], ["M7", 5.560, 24.0], ["M7", 7.960, 24.0], ["M7", 10.360, 24.0], ["M7", 12.760, 24.0],
+    ["M7", 15.160, 24.0], ["M7", 17.560, 24.0], ["M7", 19.960, 24.0], ["M7", 22.360, 24.0], ["M7", 24.760, 24.0],
+    ["M7", 27.160, 24.0], ["M7", 29.560, 24.0], ["M7", 31.960, 24.0], ["M7", 34.360, 24.0], ["M7", 36.760, 24.0],
+    ["M7", 39.160, 24.0], ["M7", 41.560, 24.0], ["M7", 43.960, 24.0], ["M7", 46.360, 24.0], ["M7", 48.760, 24.0],
+    ["M7", 51.160, 24.0], ["M7", 53.560, 24.0], ["M7", 55.960, 24.0], ["M7", 58.360, 24.0], ["M7", 60.760, 24.0],
+    ["M7", 63.160, 24.0], ["M7", 65.560, 24.0], ["M7", 67.960, 24.0], ["M7", 70.360, 24.0], ["M7", 72.760, 24.0],
+    ["M7", 75.160, 24.0], ["M7", 77.560, 24.0], ["M7", 79.960, 24.0], ["M7", 82.360, 24.0], ["M7", 84.760, 24.0],
+    ["M7", 87.160, 24.0], ["M7", 89.560, 24.0], ["M7", 91.960, 24.0], ["M7", 94.360, 24.0], ["M7", 96.760, 24.0],
+    ["M7", 99.160, 24.0], ["M7", 101.560, 24.0], ["M7", 103.960, 24.0], ["M7", 106.360, 24.0], ["M7", 108.760, 24.0],
+    ["M7", 111.160, 24.0], ["M7", 113.560, 24.0], ["M7", 115.960, 24.0], ["M7", 118.360, 24.0], ["M7", 120.760, 24.0],
+    ["M7", 123.160, 24.0], ["M7", 125.560, 24.0], ["M7", 127.960, 24.0], ["M7", 130.360, 24.0], ["M7", 132.760, 24.0],
+    ["M7", 135.160, 24.0], ["M7", 137.560, 24.0], ["M7", 139.960, 24.0], ["M7", 142.360, 24.0], ["M7", 144.760, 24.0],
+    ["M7", 147.160, 24.0], ["M7", 149.560, 24.0], ["M7", 151.960, 24.0], ["M7", 154.360, 24.0], ["M7", 156.760, 24.0],
+    ["M7", 159.160, 24.0], ["M7", 161.560, 24.0], ["M7", 163.960, 24.0], ["M7", 166.360, 24.0], ["M7", 168.760, 24.0],
+    ["M7", 171.160, 24.0], ["M7", 173.560, 24.0], ["M7", 175.960, 24.0], ["M7", 178.360, 24.0], ["M7", 180.760, 24.0],
+    ["M7", 183.160, 24.0], ["M7", 185.560, 24.0], ["M7", 187.960, 24.0], ["M7", 190.360, 24.0], ["M7", 192.760, 24.0],
+    ["M7", 195.160, 24.0], ["M7", 197.560, 24.0], ["M7", 199.960, 24.0], ["M7", 202.360, 24.0], ["M7", 204.760, 24.0],
+    ["M7", 207.160, 24.0], ["M7", 209.560, 24.0], ["M7", 211.960, 24.0], ["M7", 214.360, 24.0], ["M7", 216.760, 24.0],
+    ["M7", 219.160, 24.0], ["M7", 221.560, 24.0], ["M7", 223.960, 24.0], ["M7", 226.360, 24.0], ["M7", 228.760, 24.0],
+    ["M7", 231.160, 24.0], ["M7", 233.560, 24.0], ["M7", 235.960, 24.0], ["M7", 238.360, 24.0], ["M7", 240.760, 24.0],
+    ["M7", 243.160, 24.0], ["M7", 245.560, 24.0], ["M7", 3.160, 64.0], ["M7", 5.560, 64.0], ["M7", 7.960, 64.0],
+    ["M7", 10.360, 64.0], ["M7", 12.760, 64.0], ["M7", 15.160, 64.0], ["M7", 17.560, 64.0], ["M7", 19.960, 64.0],
+    ["M7", 22.360, 64.0], ["M7", 24.760, 64.0], ["M7", 27.160, 64.0], ["M7", 29.560, 64.0], ["M7", 31.960, 64.0],
+    ["M7", 34.360, 64.0], ["M7", 36.760, 64.0], ["M7", 39.160, 64.0], ["M7", 41.560, 64.0], ["M7", 43.960, 64.0],
+    ["M7", 46.360, 64.0], ["M7", 48.760, 64.0], ["M7", 51.160, 64.0], ["M7", 53.560, 64.0], ["M7", 55.960, 64.0],
+    ["M7", 58.360, 64.0], ["M7", 60.760, 64.0], ["M7", 63.160, 64.0], ["M7", 65.560, 64.0], ["M7", 67.960, 64.0],
+    ["M7", 70.360, 64.0], ["M7", 72.760, 64.0], ["M7", 75.160, 64.0], ["M7", 77.560, 64.0], ["M7", 79.960, 64.0],
+    ["M7", 82.360, 64.0], ["M7", 84.760, 64.0], ["M7", 87.160, 64.0], ["M7", 89.560, 64.0], ["M7", 91.960, 64.0],
+    ["M7", 94.360, 64.0], ["M7", 96.760, 64.0], ["M7", 99.160, 64.0], ["M7", 101.560, 64.0], ["M7", 103.960, 64.0],
+    ["M7", 106.360, 64.0], ["M7", 108.760, 64.0], ["M7", 111.160, 64.0], ["M7", 113.560, 64.0], ["M7", 115.960, 64.0],
+    ["M7", 118.360, 64.0], ["M7", 120.760, 64.0], ["M7", 123.160, 64.0], ["M7", 125.560, 64.0], ["M7", 127.960, 64.0],
+    ["M7", 130.360, 64.0], ["M7", 132.760, 64.0], ["M7", 135.160, 64.0], ["M7", 137.560, 64.0], ["M7", 139.960, 64.0],
+    ["M7", 142.360, 64.0], ["M7", 144.760, 64.0], ["M7", 147.160, 64.0], ["M7", 149.560, 64.0], ["M7", 151.960, 64.0],
+    ["M7", 154.360, 64.0], ["M7", 156.760, 64.0], ["M7", 159.160, 64.0], ["M7", 161.560, 64.0], ["M7", 163.960, 64.0],
+    ["M7", 166.360, 64.0], ["M7", 168.760, 64.0], ["M7", 171.160, 64.0], ["M7", 173.560, 64.0], ["M7", 175.960, 64.0],
+    ["M7", 178.360, 64.0], ["M7", 180.760, 64.0], ["M7", 183.160, 64.0], ["M7", 185.560, 64.0], ["M7", 187.960, 64.0],
+    ["M7", 190.360, 64.0], ["M7", 192.760, 64.0], ["M7", 195.160, 64.0], ["M7", 197.560, 64.0], ["M7", 199.960, 64.0],
+    ["M7", 202.360, 64.0], ["M7", 204.760, 64.0], ["M7", 207.160, 64.0], ["M7", 209.560, 64.0], ["M7", 211.960, 64.0],
+    ["M7", 214.360, 64.0], ["M7", 216.760, 64.0], ["M7", 219.160, 64.0], ["M7", 221.560, 64.0], ["M7", 223.960, 64.0],
+    ["M7", 226.360, 64.0], ["M7", 228.760, 64.0], ["M7", 231.160, 64.0], ["M7", 233.560, 64.0], ["M7", 235.960, 64.0],
+    ["M7", 238.360, 64.0], ["M7", 240.760, 64.0], ["M7", 243.160, 64.0], ["M7", 245.560, 64.0], ["M7", 3.160, 104.0],
+    ["M7", 5.560, 104.0], ["M7", 7.960, 104.0], ["M7", 10.360, 104.0], ["M7", 12.760, 104.0], ["M7", 15.160, 104.0],
+    ["M7", 17.560, 104.0], ["M7", 19.960, 104.0], ["M7", 22.360, 104.0], ["M7", 24.760, 104.0], ["M7", 27.160, 104.0],
+    ["M7", 29.560, 104.0], ["M7", 31.960, 104.0], ["M7", 34.360, 104.0], ["M7", 36.760, 104.0], ["M7", 39.160, 104.0],
+    ["M7", 41.560, 104.0], ["M7", 43.960, 104.0], ["M7", 46.360, 104.0], ["M7", 48.760, 104.0], ["M7", 51.160, 104.0],
+    ["M7", 53.560, 104.0], ["M7", 55.960, 104.0], ["M7", 58.360, 104.0], ["M7", 60.760, 104.0], ["M7", 63.160, 104.0],
+    ["M7", 65.560, 104.0], ["M7", 67.960, 104.0], ["M7", 70.360, 104.0], ["M7", 72.760, 104.0], ["M7", 75.160, 104.0],
+    ["M7", 77.560, 104.0], ["M7", 79.960, 104.0], ["M7", 82.360, 104.0], ["M7", 84.760, 104.0], ["M7", 87.160, 104.0],
+    ["M7", 89.560, 104.0], ["M7", 91.960, 104.0], ["M7", 94.360, 104.0], ["M7", 96.760, 104.0], ["M7", 99.160, 104.0],
+    ["M7", 101.560, 104.0], ["M7", 103.960, 104.0], ["M7", 106.360, 104.0], ["M7", 108.760, 104.0], ["M7", 111.160, 104.0],
+    ["M7", 113.560, 104.0], ["M7", 115.960, 104.0], ["M7", 118.360, 104.0], ["M7", 120.760, 104.0], ["M7", 123.160, 104.0],
+    ["M7", 125.560, 104.0], ["M7", 127.960, 104.0], ["M7", 130.360, 104.0], ["M7", 132.760, 104.0], ["M7", 135.160, 104.0],
+    ["M7", 137.560, 104.0], ["M7", 139.960, 104.0], ["M7", 142.360, 104.0], ["M7", 144.760, 104.0], ["M7", 147.160, 104.0],
+    ["M7", 149.560, 104.0], ["M7", 151.960, 104.0], ["M7", 154.360, 104.0], ["M7", 156.760, 104.0], ["M7", 159.160, 104.0],
+    ["M7", 161.560, 104.0], ["M7", 163.960, 104.0], ["M7", 166.360, 104.0], ["M7", 168.760, 104.0], ["M7", 171.160, 104.0],
+    ["M7", 173.560, 104.0], ["M7", 175.960, 104.0], ["M7", 178.360, 104.0], ["M7", 180.760, 104.0], ["M7", 183.160, 104.0],
+    ["M7", 185.560, 104.0], ["M7", 187.960, 104.0], ["M7", 190.360, 104.0], ["M7", 192.760, 104.0], ["M7", 195.160, 104.0],
+    ["M7", 197.560, 104.0], ["M7", 199.960, 104.0], ["M7", 202.360, 104.0], ["M7", 204.760, 104.0], ["M7", 207.160, 104.0],
+    ["M7", 209.560, 104.0], ["M7", 211.960, 104.0], ["M7", 214.360, 104.0], ["M7", 216.760, 104.0], ["M7", 219.160, 104.0],
+    ["M7", 221.560, 104.0], ["M7", 223.960, 104.0], ["M7", 226.360, 104.0], ["M7", 228.760, 104.0], ["M7", 231.160, 104.0],
+    ["M7", 233.560, 104.0], ["M7", 235.960, 104.0], ["M7", 238.360, 104.0], ["M7", 240.760, 104.0], ["M7", 243.160, 104.0],
+    ["M7", 245.560, 104.0], ["M7", 3.160, 144.0], ["M7", 5.560, 144.0], ["M7", 7.960, 144.0], ["M7", 10.360, 144.0],
+    ["M7", 12.760, 144.0], ["M7", 15.160, 144.0], ["M7", 17.560, 144.0], ["M7", 19.960, 144.0], ["M7", 22.360, 144.0],
+    ["M7", 24.760, 144.0], ["M7", 27.160, 144.0], ["M7", 29.560, 144.0], ["M7", 31.960, 144.0], ["M7", 34.360, 144.0],
+    ["M7", 36.760, 144.0], ["M7", 39.160, 144.0], ["M7", 41.560, 144.0], ["M7", 43.960, 144.0], ["M7", 46.360, 144.0],
+    ["M7", 48.760, 144.0], ["M7", 51.160, 144.0], ["M7", 53.560, 144.0], ["M7", 55.960, 144.0], ["M7", 58.360, 144.0],
+    ["M7", 60.760, 144.0], ["M7", 63.160, 144.0], ["M7", 65.560, 144.0], ["M7", 67.960, 144.0], ["M7", 70.360, 144.0],
+    ["M7", 72.760, 144.0], ["M7", 75.160, 144.0], ["M7", 77.560, 144.0], ["M7", 79.960, 144.0], ["M7", 82.360, 144.0],
+    ["M7", 84.760, 144.0], ["M7", 87.160, 144.0], ["M7", 89.560, 144.0], ["M7", 91.960, 144.0], ["M7", 94.360, 144.0],
+    ["M7", 96.760, 144.0], ["M7", 99.160, 144.0], ["M7", 101.560, 144.0], ["M7", 103.960, 144.0], ["M7", 106.360, 144.0],
+    ["M7", 108.760, 144.0], ["M7", 111.160, 144.0], ["M7", 113.560, 144.0], ["M7", 115.960, 144.0], ["M7", 118.360, 144.0],
+    ["M7", 120.760, 144.0], ["M7", 123.160, 144.0], ["M7", 125.560, 144.0], ["M7", 127.960, 144.0], ["M7", 130.360, 144.0],
+    ["M7", 132.760, 144.0], ["M7", 135.160, 144.0], ["M7", 137.560, 144.0], ["M7", 139.960, 144.0], ["M7", 142.360, 144.0],
+    ["M7", 144.760, 144.0], ["M7", 147.160, 144.0], ["M7", 149.560, 144.0], ["M7", 151.960, 144.0], ["M7", 154.360, 144.0],
+    ["M7", 156.760, 144.0], ["M7", 159.160, 144.0], ["M7", 161.560, 144.0], ["M7", 163.960, 144.0], ["M7", 166.360, 144.0],
+    ["M7", 168.760, 144.0], ["M7", 171.160, 144.0], ["M7", 173.560, 144.0], ["M7", 175.960, 144.0], ["M7", 178.360, 144.0],
+    ["M7", 180.760, 144.0], ["M7", 183.160, 144.0], ["M7", 185.560, 144.0], ["M7", 187.960, 144.0], ["M7", 190.360, 144.0],
+    ["M7", 192.760, 144.0], ["M7", 195.160, 144.0], ["M7", 197.560, 144.0], ["M7", 199.960, 144.0], ["M7", 202.360, 144.0],
+    ["M7", 204.760, 144.0], ["M7", 207.160, 144.0], ["M7", 209.560, 144.0], ["M7", 211.960, 144.0], ["M7", 214.360, 144.0],
+    ["M7", 216.760, 144.0], ["M7", 219.160, 144.0], ["M7", 221.560, 144.0], ["M7", 223.960, 144.0], ["M7", 226.360, 144.0],
+    ["M7", 228.760, 144.0], ["M7", 231.160, 144.0], ["M7", 233.560, 144.0], ["M7", 235.960, 144.0], ["M7", 238.360, 144.0],
+    ["M7", 240.760, 144.0], ["M7", 243.160, 144.0], ["M7", 245.560, 144.0],
 ]

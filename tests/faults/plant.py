@@ -92,6 +92,25 @@ def drop_lef_pin(path, pin):
     print(f"plant: removed pin {pin} from {path}")
 
 
+def late_clock(path, late):
+    """Make the clock tree paths of a timing model later."""
+    text = Path(path).read_text()
+    count = 0
+
+    def shift(match):
+        nonlocal count
+        count += 1
+        values = ",".join(f"{float(value) + late:.2f}" for value in match.group(2).split(","))
+        return f'{match.group(1)}{values}"'
+
+    pattern = r'(timing_type\s*:\s*(?:min|max)_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\(")([^"]*)"'
+    text = re.sub(pattern, shift, text)
+    if count != 2:
+        sys.exit(f"plant: expected a min and a max clock tree path in {path}, found {count}")
+    Path(path).write_text(text)
+    print(f"plant: made the clock tree paths of {path} {late:g} ps later")
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="fault", required=True)
@@ -111,6 +130,9 @@ def main():
     lef = sub.add_parser("drop-lef-pin")
     lef.add_argument("lef")
     lef.add_argument("--pin", default="cmd_valid")
+    clock = sub.add_parser("late-clock")
+    clock.add_argument("liberty")
+    clock.add_argument("--late", type=float, default=30.0)
     args = parser.parse_args()
 
     if args.fault == "move-pin":
@@ -125,6 +147,8 @@ def main():
         unknown_d(args.netlist, args.register)
     elif args.fault == "drop-lef-pin":
         drop_lef_pin(args.lef, args.pin)
+    elif args.fault == "late-clock":
+        late_clock(args.liberty, args.late)
     return 0
 
 
