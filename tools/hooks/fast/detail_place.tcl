@@ -2,5 +2,4 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] reset_ports.tcl]
-unbuffer_reset_outputs
 route_reset_high

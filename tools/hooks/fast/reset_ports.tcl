@@ -26,21 +26,17 @@ proc route_reset_high {} {
     puts "hook: [llength $nets] reset nets to the ports routed on M6 and M7"
 }
 
-# Take the buffers off the reset's outputs
-# Each of these outputs is driven by the reset's AND gate, which drives the port's 10 fF faster
-# than the gate and a port buffer together. An empty list would strip every buffer in the design.
-proc unbuffer_reset_outputs {} {
-    set buffers {}
-    foreach port [get_ports {cmd_ready src_ready inter_ready wb_ready res_valid}] {
-        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
-            set cell [get_cells -of_objects $pin]
-            if {[get_property $cell is_buffer]} {
-                lappend buffers [get_full_name $cell]
-            }
-        }
+# Widen the reset's wires
+# A rule of three widths and double spacing from M4 up cuts the resistance of the long runs to
+# the west and east pins to a third. Nets that repair adds behind new buffers get it at the next
+# stage.
+proc widen_reset_nets {} {
+    if {[[ord::get_db_block] findNonDefaultRule reset_wide] eq "NULL"} {
+        create_ndr -name reset_wide -width {M4:M7 *3} -spacing {M4:M7 *2}
     }
-    if {[llength $buffers]} {
-        remove_buffers {*}$buffers
+    set nets [reset_port_nets]
+    foreach net $nets {
+        assign_ndr -ndr reset_wide -net [get_full_name $net]
     }
-    puts "hook: [llength $buffers] port buffers taken off the reset's outputs: [join $buffers {, }]"
+    puts "hook: [llength $nets] reset nets to the ports routed three times as wide"
 }

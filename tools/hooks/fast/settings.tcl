@@ -4,9 +4,9 @@
 # The grade closes 833 ps on release 1.0's outline, so repair must spend its time rather than area.
 set_effort high
 
-# Drop port buffers that cost time
-# The reset's port-to-port paths are gate delays end to end, and a port buffer is one more.
-set_opt_config -keep_port_buffers 0
+# Keep every port buffer
+# Sign-off wants a buffer at each port, and repair may otherwise take out one that does not pay.
+set_opt_config -keep_port_buffers 1
 
 # Widen long late wires
 # Repair on global routes may give a long late net up to four times the least width from M4 up,
