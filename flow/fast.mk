@@ -38,5 +38,12 @@ export PIN_STRAP_PITCH = 2.4
 export PLACE_DONT_USE = $(DONT_USE_CELLS)
 
 # Repair behind the tree
-# Hold is padded 8 ps at FF, so that the goal of 6 ps holds after sign-off's extraction.
+# Hold is padded 8 ps at FF, so that the goal of 6 ps holds after sign-off's extraction. The
+# stream data inputs get up to two pads each on their own nets before the repair.
 export HOLD_SLACK_MARGIN = 8
+export STREAM_HOLD_PADS ?= 2
+
+# Vt recovery
+# Input paths read up to 14 ps worse in sign-off than in the flow, whose mean register clock
+# comes out 8 ps earlier, so the swaps stop 30 ps short of zero.
+export VT_RECOVERY_FLOOR = 30

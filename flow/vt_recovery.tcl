@@ -5,6 +5,7 @@ load_stage 5_3_eco
 read_tree_constraints $::env(FLOW_SDC)
 set_wire_parasitics
 extract_wires 5_4_vt_recovery
+run_hook vt_recovery
 set block [ord::get_db_block]
 set db [ord::get_db]
 
