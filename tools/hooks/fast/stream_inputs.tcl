@@ -4,13 +4,15 @@
 # Each data bit reaches its two skid registers through the mux that the port's valid selects,
 # and hold repair pads the register's D pin behind that mux, which delays the valid's path to
 # all 128 enables as well. Padding the data bit's own net instead leaves the valid's path free.
-proc pad_stream_inputs {patterns target} {
+# The pads are SLVT, whose delay grows least from FF to SS, because the data's own setup at SS
+# pays for each picosecond of hold that they add at FF.
+proc pad_stream_inputs {patterns target most cell} {
     set added 0
     set ports 0
     foreach pattern $patterns {
         foreach port [get_ports $pattern] {
             incr ports
-            for {set round 0} {$round < 4} {incr round} {
+            for {set round 0} {$round < $most} {incr round} {
                 set paths [find_timing_paths -from $port -path_delay min -corner ff]
                 if {![llength $paths] || [get_property $paths slack] >= $target} {
                     break
@@ -23,7 +25,7 @@ proc pad_stream_inputs {patterns target} {
                     set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
                 }
                 set name [string map {[ _ ] _} [get_full_name $port]]
-                insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] \
+                insert_buffer -buffer_cell $cell -net [get_full_name $net] \
                     -buffer_name hold_${name}_$round -net_name hold_${name}_$round
                 incr added
             }
