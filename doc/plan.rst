@@ -203,3 +203,81 @@ Budgets
      - 3% per rail, about 21 mV at TT
 
 Figures that rest on the fakeram views, which are typical-only, are estimates.
+
+Fast grade
+----------
+
+The fast grade is revision 1 hardened again at 833 ps (1.2 GHz) as a drop-in for release 1.0.
+It keeps release 1.0's outline (248.670 x 165.780 um), ports, pin positions and pin order, which
+the floorplan reads from release 1.0's final DEF, and its RAM positions. The port budgets stay
+the same in picoseconds, because the neighbors' timing does not follow this block's clock, so
+each one takes a larger share of the period. Its settings are in ``flow/fast.mk`` and its
+constraints in ``constraints/fast/``.
+
+.. list-table:: Timing budget at SS, by interface
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Inside at 833 ps
+     - Inside at 1.0 GHz
+   * - ``cmd_*`` inputs and ``cmd_ready``
+     - 400 ps
+     - 403 ps
+     - 570 ps
+   * - ``src_*``, ``inter_*`` inputs and readies
+     - 450 ps
+     - 353 ps
+     - 520 ps
+   * - ``wb_*`` inputs and ``wb_ready``
+     - 500 ps
+     - 303 ps
+     - 470 ps
+   * - ``res_ready`` input, ``res_*`` outputs
+     - 400 ps
+     - 403 ps
+     - 570 ps
+   * - ``rst_n`` to ``wb_ready``
+     - 200 + 500 ps
+     - 103 ps
+     - 270 ps
+   * - ``rst_n`` to ``src_ready``, ``inter_ready``
+     - 200 + 450 ps
+     - 153 ps
+     - 320 ps
+   * - ``rst_n`` to ``cmd_ready``, ``res_valid``
+     - 200 + 400 ps
+     - 203 ps
+     - 370 ps
+   * - register to register
+     - 
+     - 803 ps less clock to output, setup and 5% derate
+     - 970 ps
+
+The inside figure is the period less 30 ps of uncertainty and the outside budget. Each input
+and output is registered next to its pin, so only the skid buffers' valid paths use much of it:
+a stream's valid selects the mux in front of all 128 registers of its skid buffer. The hold
+padding that the data inputs need goes on each data bit's own net ahead of that mux, so that
+the valid's path carries none. The reset's paths to the readies and ``res_valid`` are one gate
+between two port buffers, and ``src_ready`` and ``inter_ready`` are 206 to 233 um from
+``rst_n``. Those nets are routed on M6 and M7 at three times the least width.
+
+The area budget is the floorplan check's bound of 58% of the core (39,452 um2), 22,882 um2 with
+the RAMs' 11,228 um2, where release 1.0 uses 55.8%. That leaves about 870 um2 for the grade.
+Synthesis at 833 ps with RVT and LVT alone added 670 um2 of logic, so synthesis maps to SLVT too,
+which costs no area, and the flow prefers Vt swaps to sizing.
+
+The Vt plan for the grade: synthesis maps to RVT, LVT and SLVT, with about 13% of its cells in
+SLVT; repair may use SLVT from the first placement repair on; SLVT stays at most 28% of
+instances after every stage. After closure, the recovery swaps cells back to RVT down to 30 ps of
+setup slack at every corner, because the sign-off reads the input paths up to 14 ps worse than the
+flow, until at least 35% of instances are RVT.
+
+The grid keeps release 1.0's layers, M5 and M6 pitches and pixel-RAM straps, and sets the M7
+straps every 2.4 um for each net instead of 3.6 um. The drop at 1.0 GHz was 2.87% at the worst
+offset, nearly all of it at the north-west pixel RAMs, which sit above the chip's top M8 feed
+row and draw their current and that of their neighbors up the M7 straps. At 833 ps the standard
+cells switch a fifth more often, and the starting layout read 3.20% (22.4 mV) on release 1.0's
+grid. The drop along the straps scales with their resistance, so half again as many straps bring
+it to about two thirds, and the grade read 2.43% (17.0 mV) on its own grid.
+

@@ -9,3 +9,16 @@ source [file join [file dirname [info script]] func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$outside -max 400 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# Port margin for the layout
+# Sign-off's mean register clock comes out about 8 ps later than the flow's, and its input paths
+# up to 14 ps slower, so the layout is built with the stream and result budgets 20 ps larger than
+# the specification's. The reset keeps its own, because the flow already reads its paths to the
+# ready outputs 30 ps worse than sign-off does.
+set port_margin 20
+set_input_delay {*}$outside -max [expr {400 + $port_margin}] [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay {*}$outside -max [expr {450 + $port_margin}] [get_ports {src_valid src_data[*]}]
+set_input_delay {*}$outside -max [expr {450 + $port_margin}] [get_ports {inter_valid inter_data[*]}]
+set_input_delay {*}$outside -max [expr {500 + $port_margin}] [get_ports {wb_valid wb_data[*]}]
+set_input_delay {*}$outside -max [expr {400 + $port_margin}] [get_ports res_ready]
+set_output_delay {*}$outside -max [expr {400 + $port_margin}] [get_ports {res_valid res_data[*]}]
