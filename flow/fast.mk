@@ -44,6 +44,8 @@ export HOLD_SLACK_MARGIN = 8
 export STREAM_HOLD_PADS ?= 2
 
 # Vt recovery
-# Input paths read up to 14 ps worse in sign-off than in the flow, whose mean register clock
-# comes out 8 ps earlier, so the swaps stop 30 ps short of zero.
-export VT_RECOVERY_FLOOR = 30
+# The grade keeps the Vt that synthesis and repair gave it. The flow reads the reset's port paths
+# 30 ps worse than sign-off and the input paths up to 14 ps better, so the recovery's floors
+# either fall to the reset paths' slack or hold nothing back, and run 13 saw it break paths at
+# sign-off both ways. A cell is swapped back only with 1,000 ps of slack, which none has.
+export VT_RECOVERY_SLACK = 1000
