@@ -91,7 +91,7 @@ eco: route
 
 # Vt recovery, timed at TT as well
 vt-recovery: eco
-	$(call run_stage,5_4_vt_recovery,flow/vt_recovery.tcl $(FLOW_SDC) $(flow_common),5_3_eco,TIMING_CORNERS='ss ff tt' $(call pnr_command,flow/vt_recovery.tcl),5_4_vt_recovery.odb)
+	$(call run_stage,5_4_vt_recovery,flow/vt_recovery.tcl $(FLOW_SDC) $(flow_common) $(wildcard $(FLOW_HOOKS)/vt_recovery.tcl),5_3_eco,TIMING_CORNERS='ss ff tt' $(call pnr_command,flow/vt_recovery.tcl),5_4_vt_recovery.odb)
 	@cat $(REPORTS_DIR)/5_4_vt_recovery.txt
 	$(PYTHON) scripts/vt_mix.py --rvt-floor $(RVT_FLOOR) $(FLOW_DIR)/5_4_vt_recovery.v
 

@@ -312,3 +312,82 @@ metal-only revision 1. Each row names the run that closes it.
        same GDS bytes, and release 1.1's record gives both layouts' GDS
        hashes from the clean checkout.
      - ``make gds``, run 11
+
+Fast grade review
+-----------------
+
+The plan for a fast grade, revision 1 hardened again at 833 ps as a drop-in for release 1.0,
+was read against release 1.0's layout before the grade's first run. Each row names the run
+that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Release 1.0's grid has 0.13 points of margin at the worst M8 offset at 1.0 GHz, and the
+       standard cells draw at least a fifth more current at 833 ps.
+     - high
+     - The starting layout read 3.20% on release 1.0's grid. The grade's M7 straps stand every
+       2.4 um for each net instead of 3.6 um, derived in the plan, which took the drop at the
+       same offset to 2.43%. The M7 supply pins change, as the integration notes say.
+     - sign-off ``ir``, runs 12 and 13; ``make ir-offsets GRADE=fast``, run 14
+   * - H2
+     - Each input skid buffer's valid reaches the enables of its 128 registers, and at 833 ps
+       the writeback valid keeps 303 ps while hold buffers sit on the registers' D pins.
+     - high
+     - The hold padding of each stream's data goes on the data bit's own net ahead of the mux
+       that the valid selects, so the valid's path carries none, and the layout is built with
+       20 ps more on every stream budget.
+     - sign-off ``slack``, runs 13 and 14
+   * - H3
+     - Release 1.0 is 92.4% RVT because the flow recovers to RVT; at 833 ps the Vt assignment
+       must be planned.
+     - moderate
+     - Synthesis maps to SLVT too (13% of cells), repair may use SLVT from the first placement
+       repair on, and no cell is swapped back, because the recovery's floors failed at
+       sign-off both ways (run 13). The shares at every stage and the leakage are reported.
+     - ``make vt-mix-stages GRADE=fast``, run 14
+   * - H4
+     - The grade would be timed at 1.0 GHz if its configuration took the common settings'
+       modes.
+     - high
+     - The modes and the grid's feed points moved out of the common settings into a file of
+       each grade; the grade's sign-off reads ``constraints/fast/func.sdc`` and its design
+       description says 0.833 ns.
+     - sign-off ``period_ns`` 0.833, run 14
+   * - H5
+     - The reset reaches every ready and ``res_valid`` through one gate, leaving 103 ps to
+       ``wb_ready`` at 833 ps.
+     - high
+     - The reset's nets to these outputs route on M6 and M7 at three times the least width,
+       and the port buffers stay, which sign-off requires. The flow reads these paths about
+       34 ps worse than sign-off, which removes the common clock path at the reference
+       register; sign-off passes them with 13 ps or more. The ports behave as in release 1.0.
+     - sign-off ``slack``, runs 13 and 14
+   * - H6
+     - The floorplan places the pins from the RAM positions, so a moved macro would move pins.
+     - moderate
+     - The grade's floorplan places every pin from release 1.0's final DEF with place_pin.
+     - sign-off ``frozen`` (ports, pins, pin order, outline), run 14
+   * - H7
+     - A new clock tree that lands away from release 1.0's insertion moves every port budget
+       against an unchanged chip.
+     - high
+     - The grade's tree came out 17 ps later at SS. The trunk and clock gate cells above the
+       leaf buffers move to SLVT after the ECO, and the hand-off test times the grade's views
+       in a top balanced to release 1.0's and requires the insertion within 10 ps.
+     - ``make handoff-test HANDOFF_BALANCE=views``, run 14
+   * - H8
+     - Release 1.0 uses 55.8% of the fixed core, so about 870 um2 stand between it and the
+       floorplan check's bound of 58%.
+     - moderate
+     - SLVT in synthesis saved 345 um2 against RVT and LVT alone. The area budget is in the
+       plan.
+     - ``make check-final-floorplan GRADE=fast``, run 14
+

@@ -8,9 +8,10 @@ GRADE_PERIOD_NS = 0.833
 GRADE_CLOCK_SCALE = 1.2005
 
 # Hooks
-# Each stage sources its own script from the folder, where the repair settings stand.
+# Each stage sources its own script from the folder, where the repair settings stand. The Vt
+# recovery's hook counts only in that stage's inputs, so that it can change without a new layout.
 export FLOW_HOOKS = tools/hooks/fast
-GRADE_SETTINGS = flow/fast.mk $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
+GRADE_SETTINGS = flow/fast.mk $(filter-out %/vt_recovery.tcl,$(sort $(wildcard $(FLOW_HOOKS)/*.tcl)))
 
 # Design
 export RTL_FILE_LIST = $(FLOW_DIR)/src/rtl/files.f
@@ -47,5 +48,7 @@ export STREAM_HOLD_PADS ?= 2
 # The grade keeps the Vt that synthesis and repair gave it. The flow reads the reset's port paths
 # 30 ps worse than sign-off and the input paths up to 14 ps better, so the recovery's floors
 # either fall to the reset paths' slack or hold nothing back, and run 13 saw it break paths at
-# sign-off both ways. A cell is swapped back only with 1,000 ps of slack, which none has.
+# sign-off both ways. A cell is swapped back only with 1,000 ps of slack, which none has. The
+# stage's hook instead moves the upper clock tree to SLVT, so that the clock reaches the
+# registers when release 1.0's does.
 export VT_RECOVERY_SLACK = 1000
