@@ -188,6 +188,13 @@ fast-check-steps:
 	    XCHECK_TB=$(FLOW_DIR)/src/tb/xcheck.f
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST_DIR=build/fast_xcheck_netlist \
 	    XCHECK_NETLIST_TB=$(FLOW_DIR)/src/tb/xcheck.f
+	$(MAKE) --no-print-directory lef-pins
+
+# Signal pins of the grade's abstract against release 1.0's
+LEF_RELEASED ?= views/currant_msu.lef
+.PHONY: lef-pins
+lef-pins:
+	$(PYTHON) scripts/lef_pins.py --released $(LEF_RELEASED) --new $(VIEWS_DIR)/currant_msu.lef
 
 # Vt mix after every stage
 vt_stages = 1_synth 3_3_detail_place 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_route 5_3_eco 5_4_vt_recovery

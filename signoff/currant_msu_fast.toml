@@ -99,6 +99,13 @@ says = "xcheck_netlist: FAIL"
 needs = ["build/fast/6_final.v"]
 
 [[fault]]
+name = "fast_abstract_not_release"
+build = "python3 tests/faults/plant.py drop-lef-pin build/fast/views/currant_msu.lef --pin cmd_valid"
+command = "make lef-pins GRADE=fast"
+says = "lef_pins: FAIL"
+needs = ["build/fast/views/currant_msu.lef"]
+
+[[fault]]
 name = "fast_abstract_pin_missing"
 build = "python3 tests/faults/plant.py drop-lef-pin views/fast/currant_msu.lef --pin cmd_valid"
 command = "make handoff-test HANDOFF_SETS=views/fast"
