@@ -130,7 +130,12 @@ def main():
         sources = os.path.join(args.out, tag + "_sources.toml")
         open(sources, "w").write(with_sources(sources_text, blocks(offset)))
         text = base.replace(f'"{args.sources}"', f'"{sources}"')
-        open(config, "w").write(f'name = "currant_msu_ir_{tag}"\n' + text)
+        name = f'name = "currant_msu_ir_{tag}"'
+        if re.search(r"^name\s*=", text, re.M):
+            text = re.sub(r"^name\s*=.*$", name, text, count=1, flags=re.M)
+        else:
+            text = name + "\n" + text
+        open(config, "w").write(text)
         out = os.path.join(args.out, tag)
         report = os.path.join(out, "report.json")
         if args.reuse:
