@@ -73,7 +73,9 @@ name = "fast_slvt_over_limit"
 build = "python3 tests/faults/plant.py slvt build/fast/4_2_cts_repair.v --share 30"
 command = "make vt-mix-stages GRADE=fast"
 says = "vt_mix: FAIL"
-needs = ["build/fast/4_2_cts_repair.v"]
+needs = ["build/fast/1_synth.v", "build/fast/3_3_detail_place.v", "build/fast/4_1_cts.v", "build/fast/4_2_cts_repair.v",
+    "build/fast/5_1_global_route.v", "build/fast/5_2_route.v", "build/fast/5_3_eco.v", "build/fast/5_4_vt_recovery.v",
+    "build/fast/6_final.v"]
 
 [[fault]]
 name = "fast_scan_chain_cut"

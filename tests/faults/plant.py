@@ -15,7 +15,7 @@ def move_pin(path, pin):
     text = Path(path).read_text()
     die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
     width = int(die.group(3))
-    pattern = rf"(- {re.escape(pin)} \+ NET {re.escape(pin)} .*?\+ PLACED \( )(\d+) (\d+)( \) )(\w+)"
+    pattern = rf"(- {re.escape(pin)} \+ NET {re.escape(pin)} .*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \) )(\w+)"
     match = re.search(pattern, text, re.S)
     if not match:
         sys.exit(f"plant: pin {pin} not found in {path}")
