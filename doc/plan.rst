@@ -268,10 +268,14 @@ Synthesis at 833 ps with RVT and LVT alone added 670 um2 of logic, so synthesis 
 which costs no area, and the flow prefers Vt swaps to sizing.
 
 The Vt plan for the grade: synthesis maps to RVT, LVT and SLVT, with about 13% of its cells in
-SLVT; repair may use SLVT from the first placement repair on; SLVT stays at most 28% of
-instances after every stage. After closure, the recovery swaps cells back to RVT down to 30 ps of
-setup slack at every corner, because the sign-off reads the input paths up to 14 ps worse than the
-flow, until at least 35% of instances are RVT.
+SLVT, which go on the deep paths of the lanes, the predictor, the neighbor unit and the rank;
+repair may use SLVT from the first placement repair on; SLVT stays at most 28% of instances
+after every stage (14.1% at most in run 14). No cell is swapped back to RVT after closure,
+because the flow and the sign-off disagree by up to 34 ps on the port paths, which leaves the
+recovery no floor that holds at sign-off. The grade stays at 65% RVT, and its standard cells
+leak 111 uW at TT against release 1.0's 15 uW, 1.2% of the grade's 89 mW. The clock tree's
+trunk and clock gates are SLVT, which brings the clock to the registers when release 1.0's
+does.
 
 The grid keeps release 1.0's layers, M5 and M6 pitches and pixel-RAM straps, and sets the M7
 straps every 2.4 um for each net instead of 3.6 um. The drop at 1.0 GHz was 2.87% at the worst
@@ -279,5 +283,6 @@ offset, nearly all of it at the north-west pixel RAMs, which sit above the chip'
 row and draw their current and that of their neighbors up the M7 straps. At 833 ps the standard
 cells switch a fifth more often, and the starting layout read 3.20% (22.4 mV) on release 1.0's
 grid. The drop along the straps scales with their resistance, so half again as many straps bring
-it to about two thirds, and the grade read 2.43% (17.0 mV) on its own grid.
+it to about two thirds. The grade's final layout read at most 2.43% (17.0 mV) on ``VDD`` over
+six offsets of the chip's rows (run 14).
 

@@ -117,9 +117,40 @@ DRC counts the router checker's markers on the final layout.
      - 0
      - 10,618
 
-``signoff.csv`` holds the main figures of both layouts, written by the sign-off command with
-``--record``: release 1.0's rows (``currant_msu``) in run 09 and revision 1's
-(``currant_msu-eco``) in run 10. Later runs are compared with it.
+   * - `12_fast_start <12_fast_start.rst>`_
+     - fast grade at 833 ps, the flow as release 1.0's, GDS (flow's figures)
+     - -27.3
+     - -25,943.8
+     - +6.2
+     - 0
+     - 0
+     - 11,598
+
+   * - `13_fast_attempts <13_fast_attempts.rst>`_
+     - six attempts at 833 ps to GDS (flow's figures of a6)
+     - -10.7
+     - -28.2
+     - +8.5
+     - 0
+     - 0
+     - 11,316
+
+   * - `14_fast_grade <14_fast_grade.rst>`_
+     - fast grade to GDS, SIGNOFF PASS of ``currant_msu-fast``
+     - +5.2
+     - 0.0
+     - +10.3
+     - 0
+     - 0
+     - 11,379
+
+``signoff.csv`` holds the main figures of the three layouts, written by the sign-off command with
+``--record``: release 1.0's rows (``currant_msu``) in run 09, revision 1's
+(``currant_msu-eco``) in run 10 and the fast grade's (``currant_msu-fast``) in run 14. Later runs
+are compared with it. Rows 12 and 13 give the flow's own figures at 833 ps, which read the
+reset's port paths about 34 ps worse than the sign-off. The area of rows 12 to 14 is summed over
+the final netlist's cells from their LEF sizes, taps and spare cells in, fill and decap out;
+counted so, release 1.0 has 10,786 um2.
 
 Run a placement yourself with ``make place``. The timing summary is printed at
 the end and the paths are in ``build/flow/reports/3_4_timing.rpt``.

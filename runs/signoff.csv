@@ -35,3 +35,21 @@ currant_msu-eco,setup_slack_ns,0.01952
 currant_msu-eco,synth_cells,63235
 currant_msu-eco,timed_endpoints,59887
 currant_msu-eco,wire_length_um,531891
+currant_msu-fast,bench_cycles_16x16,174
+currant_msu-fast,bench_cycles_32x32,655
+currant_msu-fast,bench_cycles_mixed,441.4
+currant_msu-fast,bench_idle_end_ns,2830.6
+currant_msu-fast,bench_idle_start_ns,1162.6
+currant_msu-fast,bench_neighbor_loop_cycles,7
+currant_msu-fast,cell_area_um2,11210.9
+currant_msu-fast,core_area_um2,39452.8
+currant_msu-fast,die_area_um2,41224.5
+currant_msu-fast,excepted_endpoints,0
+currant_msu-fast,exceptions,1
+currant_msu-fast,hold_slack_ns,0.010328
+currant_msu-fast,period_ns,0.833
+currant_msu-fast,power_mw,88.9666
+currant_msu-fast,setup_slack_ns,0.005195
+currant_msu-fast,synth_cells,66711
+currant_msu-fast,timed_endpoints,59887
+currant_msu-fast,wire_length_um,530854

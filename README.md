@@ -33,6 +33,7 @@ revision 1 with its three ECO cells and nine changed nets marked.
 |---|---|---|---|
 | 1.0 | the first hard macro | `make gds`, `build/flow/` | commit `9d77efb`, run 09 |
 | 1.1 | release 1.0 and its metal-only revision 1, which sends the unit's revision (1) in bits 27:24 of each result record | `make eco-rev1`, `build/eco/` | commit `1a93fd8` (tag `release-1.1`), run 11 |
+| 1.2 (planned) | release 1.1 and the fast grade, revision 1 hardened again at 833 ps as a drop-in for release 1.0 | `make fast`, `build/fast/` | not yet: the grade's sign-off passes (run 14), but its hand-off test fails five agreement items and the clean-checkout run of all three configurations has not been made |
 
 Revision 1 is an ECO on release 1.0's routed layout, so the release 1.0 RTL and flow stay
 as they are and `make` still rebuilds release 1.0's DEF byte for byte. The RTL, bench and
@@ -101,6 +102,52 @@ move came out the same, and the goals of the ECO are met:
 | the project's checks | as release 1.0 | scan shift, four-state on the RTL and the netlist, idle power (6.3%), clock tree, floorplan, Vt mix pass | `make eco-checks`, run 10 and run 11 |
 | hand-off views | read by a chip top, budgets met | 318 of 318 items, both revisions at SS, TT and FF | `make handoff-test`, run 10 |
 
+### Fast grade
+
+The fast grade is revision 1 laid out again at 833 ps (1.2 GHz) on release 1.0's outline,
+ports, pin positions and pin order, with its own sign-off configuration,
+`signoff/currant_msu_fast.toml`. [doc/layout_fast.png](doc/layout_fast.png) shows it by unit.
+Its figures come from run 14, built from the settings of commit `94b6c37`, beside release 1.0's from run 09. Its own
+sign-off passed every check but `faults` (30 passed), where the two faults of the hand-off
+test cannot be judged while that test fails on the grade's views. The grade is not released:
+the open items after the table stand in `signoff/pending`.
+
+| Target | Limit | Fast grade | Release 1.0 | Run |
+|---|---|---|---|---|
+| setup, `func`, SS | slack >= 0 at 833 ps | +5.2 ps (TT +41.1, FF +54.1) | +19.5 ps at 1.0 GHz | sign-off, run 14 |
+| hold, `func` | slack >= 0, at least +6 ps at FF | +10.3 ps at FF (TT +18.2, SS +30.1) | +9.2 ps at FF | sign-off, run 14 |
+| setup and hold, `shift`, 100 MHz | slack >= 0 | +5,818.8 ps at SS, +10.3 ps at FF | +5,654.7 ps, +9.2 ps | sign-off, run 14 |
+| period | at most 0.833 ns | 0.833 ns | 1.0 ns | sign-off `period_ns`, run 14 |
+| port budgets | unchanged in ps (400, 450, 500, 400, reset 200) | met; reset to `inter_ready` +13.5 ps at SS, the tightest | met | sign-off `slack`, run 14 |
+| outline, ports, pins, pin order | release 1.0's | the same; the abstract's 349 signal pins equal release 1.0's | | sign-off `frozen`, `make lef-pins`, run 14 |
+| clock insertion | mean register arrival within 10 ps of release 1.0's at SS, TT and FF | -0.9, +4.8, +8.9 ps at the block's pin slew; +3.1, +7.6, +10.6 ps at zero slew | | `make handoff-test HANDOFF_BALANCE=views`, run 14 |
+| utilization | at most 58% of the core | 57.4% final | 55.8% | flow, run 14 |
+| SLVT share, every stage | at most 28% | at most 14.1% (13.0% after synthesis) | at most 0.9% | `make vt-mix-stages`, run 14 |
+| RVT share after closure | at least 35% | 65.1% (no cell swapped back) | 92.4% | `make vt-mix-stages`, run 14 |
+| LVT share, final | reported | 20.9% | 7.3% | `make vt-mix-stages`, run 14 |
+| leakage, TT, standard cells | reported | 111.4 uW (no recovery) | 24.11 uW before recovery, 15.40 uW after | Vt recovery report, run 14 |
+| power, TT, workload | reported | 88.97 mW, of which 56.90 mW in the RAMs and 1.17 mW leakage | 77.91 mW | sign-off, run 14 |
+| idle power, TT | at most 15% of workload | 7.2% (2.977 mW against 41.323 mW, switching scaled to 833 ps) | 6.3% | `make idle-power GRADE=fast`, run 14 |
+| static IR drop | at most 3% a rail at the worst of six offsets | VDD 2.43% (17.0 mV) at the worst offset (24 um), VSS at most 2.22%; every offset passes | 2.87% VDD | `make ir-offsets GRADE=fast`, run 14 |
+| throughput, loop | 32x32 <= 700, 16x16 <= 200 cycles, loop <= 8 | 655, 174, 7 cycles | 655, 174, 7 | sign-off `bench`, run 14 |
+| placed instances | at most 100,000, same spare plan | 78,150 placed, of which 1,054 spare cells in 62 clusters; 66,711 synthesized | 71,499 | sign-off, run 14 |
+| clock tree | slew at most 60 ps, port skew within limits | latency 237.6 ps, skew 31.7 ps, port skew 17.1 ps, slew 26.0 ps at SS | 32.0 ps slew, 16.3 ps port skew | sign-off `clocks`, run 14 |
+| scan | 8 chains, shift works | 1,435 to 1,436 flops, every chain passes | same | `make scan-shift GRADE=fast`, run 14 |
+| four-state reset | no unknown control output after reset | passes on the RTL and the final netlist | same | `make xcheck`, `make xcheck-netlist`, run 14 |
+| hand-off views | read by a chip top at 833 ps, SS, TT and FF | 154 of 159 items; 157 of 162 in a top balanced to release 1.0 | 106 of 106 | `make handoff-test`, run 14 |
+
+Open:
+
+- The hand-off test fails five agreement items between the grade's Liberty models and its own
+  timing: `rst_n` to `res_valid` and to `inter_ready` read 6.7 to 10.9 ps faster in the
+  models, `cmd_data[44]` setup 5.8 ps, and the FF clock latency 5.1 ps, where 5 ps is the
+  limit. Every port budget holds in both tops. `cmd_data[44]` reaches its first buffer 110 um
+  from the pin, and the clock's root buffer stands 56 um from the clock pin.
+- At zero input slew the FF clock tree path of the grade's model is 10.6 ps later than release
+  1.0's; at the block's own pin slew it is 8.9 ps.
+- Release 1.2 needs a clean-checkout `make signoff` of all three configurations under
+  `--release`, which has not been run.
+
 ## Running it
 
 You need GNU make, Python 3 with pytest, the ASAP7 platform of
@@ -128,9 +175,12 @@ Make `build/` a link to a roomy folder first, for example
 | `make handoff-test` | times two blocks on the committed views of both revisions in a small top at SS, TT and FF (under two minutes) |
 | `make eco-rev1` | release 1.0's layout, then revision 1: checks the release DEF's sha256, patches a copy of the sources, synthesizes it, plans the change from spare gates, routes it and writes `build/eco/` |
 | `make eco-checks` | revision 1's views and the project's own checks of its layout |
-| `make ir-offsets` | the sign-off's IR check with the chip's M8 rows at six offsets (about 30 minutes, 30 GB) |
+| `make ir-offsets` | the sign-off's IR check with the chip's M8 rows at six offsets (about 30 minutes, 30 GB); `GRADE=fast` for the fast grade |
+| `make fast` | release 1.0's layout, then the fast grade: revision 1's sources at 833 ps on release 1.0's outline and pins, into `build/fast/` |
+| `make fast-checks` | the fast grade's views and the project's own checks of it, including `make vt-mix-stages` and `make lef-pins` |
+| `make path-groups` | failing setup endpoints of a stage at SS, grouped by start and end unit (`PATHS_STAGE`, `PATHS_PARASITICS`, `PATHS_DETAIL`) |
 | `make mutant-proof`, `make mutant-proof-decoder`, `make mutant-proof-pair` | try to prove the surviving mutant equivalent on the unit, the decoder alone and the decoder with its reader (none succeeds, see Status) |
-| `make signoff` | every stage to GDS for release 1.0 and revision 1, their views, the project's own checks and the hand-off test, then `signoff run` on `signoff/currant_msu.toml` and `signoff/currant_msu_eco.toml` (logs `signoff.log` and `signoff_eco.log` in `build/flow/logs/`); add `SIGNOFF_ARGS=--release` for the release bars, which compare the figures with `runs/signoff.csv`; after a change that moves them, renew that file first with a run of its own under `--record` |
+| `make signoff` | every stage to GDS for release 1.0, revision 1 and the fast grade, their views, the project's own checks and the hand-off tests, then `signoff run` on `signoff/currant_msu.toml`, `signoff/currant_msu_eco.toml` and `signoff/currant_msu_fast.toml`, one after the other (logs `signoff_release_1_0.log`, `signoff_revision_1.log` and `signoff_fast_grade.log` in `build/flow/logs/`); add `SIGNOFF_ARGS=--release` for the release bars, which compare the figures with `runs/signoff.csv`; after a change that moves them, renew that file first with a run of its own under `--record` |
 | `python3 -m model.gen_cases` | regenerates the test cases in `tests/cases/` from the reference model |
 
 A stage of the flow runs again only when the content of its inputs changes. Keep `THREADS=4`:
@@ -173,6 +223,9 @@ Closed:
 - Release 1.0 (run 09).
 - Revision 1, the metal-only ECO with the revision field, signed off in its own
   configuration (run 10), and release 1.1 with both layouts (run 11).
+- The fast grade at 833 ps: its own sign-off configuration passes (run 14), with the grid,
+  clock tree and port paths planned in the plan's fast grade section, and the fast grade
+  review's findings H1 to H8 each with its fix.
 - The release 1.0 review's findings G1 to G6: the flow SDC's `scan_en` comment, TT in
   the hand-off test, the layout picture by unit, a bench case where the freed buffer
   half binds the header bound (caught by a late-freeing mutant), the proofs of
@@ -180,6 +233,9 @@ Closed:
 
 Open:
 
+- The fast grade's hand-off test fails five agreement items, its FF clock tree path is 10.6 ps
+  later than release 1.0's at zero input slew, and release 1.2 has not been made (see the fast
+  grade's table and `signoff/pending`).
 - Mutant 108 of release 1.0's draw survives: a block command taken into slot 1 also
   writes its `have_left` bit into slot 0 of the decoder. It is argued to change no
   output, but no proof shows it: on the unit the proof is undecided, the decoder alone
