@@ -138,8 +138,11 @@ The five failures are agreements between the models and the block's own timing::
     FAIL FF clock latency 140.5 ps in the model, 135.4 ps in the block's sign-off
 
 ``cmd_data[44]`` reaches its first buffer 110 um from its pin, so the chip's driver sees that
-wire, and the clock pin's root buffer stands 56 um from the pin. Why the models read the
-reset's arcs faster was not found in this run.
+wire, and the clock pin's root buffer stands 56 um from the pin. On the final layout with the
+block's constraints, ``rst_n`` to ``res_valid`` reads 143.0 ps at SS through the input buffer,
+an INVx13, a BUFx6f, a NOR3x1 with a 61 ps output edge and the output buffer; without the 5%
+derates and with an ideal edge at the pin it reads 136.2 ps, and the model's arc in the top
+132.2 ps. Why the models read the reset's arcs faster was not found in this run.
 
 The grade's abstract has release 1.0's size and 349 signal pins (``make lef-pins``); its
 supply pins (103 M7 straps of each net against 69 shapes) and obstructions differ.
