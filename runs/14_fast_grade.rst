@@ -8,6 +8,20 @@ committed its views (``views/fast``), and signed it off with
 ``runs/signoff.csv``. The sign-off passed 30 checks and failed one, ``faults``, and the
 hand-off test fails five agreement items, so the grade is not released.
 
+With every flow change of runs 12 to 14 in, ``make gds`` still gave release 1.0's DEF and GDS
+(sha256 ``824093d6...`` and ``dc0505d1...``) and ``make eco-rev1`` revision 1's (``8b17ce92...``
+and ``00a0987c...``), as runs 09 to 11 recorded them. The grade's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - ``build/fast/6_final.def``
+     - ``ee1aefbc3fdc93bd6c988c244ed7a7e2073cbfaf17c642a8daf7014b2ddd9623``
+   * - ``build/fast/6_final.gds``
+     - ``a802060726da4fb6a6eb262a55998a3f457f4a2db40ef1c39e7afc3bb3728115``
+
 What changed since run 13
 -------------------------
 
