@@ -82,7 +82,7 @@ Results
      - 0 edges short of tracks, 0 router violations
      - 0, 0
    * - utilization
-     - 57.4%
+     - 57.3%
      - 55.8%
 
 The flow's own final report reads -22.4 ps at SS on ``rst_n`` to ``inter_ready`` and -10.6 ps

@@ -107,9 +107,9 @@ move came out the same, and the goals of the ECO are met:
 The fast grade is revision 1 laid out again at 833 ps (1.2 GHz) on release 1.0's outline,
 ports, pin positions and pin order, with its own sign-off configuration,
 `signoff/currant_msu_fast.toml`. [doc/layout_fast.png](doc/layout_fast.png) shows it by unit.
-Its figures come from run 14, built from the settings of commit `94b6c37`, beside release 1.0's from run 09. Its own
-sign-off passed every check but `faults` (30 passed), where the two faults of the hand-off
-test cannot be judged while that test fails on the grade's views. The grade is not released:
+Its figures come from run 14, built from the settings of commit `94b6c37`, beside release
+1.0's from run 09. Its own sign-off passed every check but `faults` (30 passed), where the two
+faults of the hand-off test cannot be judged while that test fails on the grade's views. The grade is not released:
 the open items after the table stand in `signoff/pending`.
 
 | Target | Limit | Fast grade | Release 1.0 | Run |
@@ -121,7 +121,7 @@ the open items after the table stand in `signoff/pending`.
 | port budgets | unchanged in ps (400, 450, 500, 400, reset 200) | met; reset to `inter_ready` +13.5 ps at SS, the tightest | met | sign-off `slack`, run 14 |
 | outline, ports, pins, pin order | release 1.0's | the same; the abstract's 349 signal pins equal release 1.0's | | sign-off `frozen`, `make lef-pins`, run 14 |
 | clock insertion | mean register arrival within 10 ps of release 1.0's at SS, TT and FF | -0.9, +4.8, +8.9 ps at the block's pin slew; +3.1, +7.6, +10.6 ps at zero slew | | `make handoff-test HANDOFF_BALANCE=views`, run 14 |
-| utilization | at most 58% of the core | 57.4% final | 55.8% | flow, run 14 |
+| utilization | at most 58% of the core | 57.3% final | 55.8% | sign-off, run 14 |
 | SLVT share, every stage | at most 28% | at most 14.1% (13.0% after synthesis) | at most 0.9% | `make vt-mix-stages`, run 14 |
 | RVT share after closure | at least 35% | 65.1% (no cell swapped back) | 92.4% | `make vt-mix-stages`, run 14 |
 | LVT share, final | reported | 20.9% | 7.3% | `make vt-mix-stages`, run 14 |
