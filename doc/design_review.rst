@@ -367,8 +367,9 @@ that closes it.
      - high
      - The reset's nets to these outputs route on M6 and M7 at three times the least width,
        and the port buffers stay, which sign-off requires. The flow reads these paths about
-       34 ps worse than sign-off, which removes the common clock path at the reference
-       register; sign-off passes them with 13 ps or more. The ports behave as in release 1.0.
+       34 ps worse than sign-off, about what the 5% derates take between the late and the
+       early clock of the budgets' reference register; sign-off passes them with 13 ps or
+       more. The ports behave as in release 1.0.
      - sign-off ``slack``, runs 13 and 14
    * - H6
      - The floorplan places the pins from the RAM positions, so a moved macro would move pins.

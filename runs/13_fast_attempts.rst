@@ -120,6 +120,6 @@ What failed
 -----------
 
 The flow's own timing never closed the reset paths at 833 ps, in any attempt, and it reads them
-about 34 ps worse than the sign-off, which takes the common clock path at the budgets'
-reference register out. Vt recovery ran up to 18,600 timing updates where ends
+about 34 ps worse than the sign-off, about what the 5% derates take between the late and the
+early clock of the budgets' reference register. Vt recovery ran up to 18,600 timing updates where ends
 already missed. a4 and a5 were stopped before their final reports.

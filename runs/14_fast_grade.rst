@@ -87,8 +87,8 @@ Results
 
 The flow's own final report reads -22.4 ps at SS on ``rst_n`` to ``inter_ready`` and -10.6 ps
 on ``wb_valid`` to the writeback skid; the sign-off reads +13.5 ps and +5.2 ps on the same
-paths, because it takes the common clock path at the budgets' reference register out and picks
-that register on its own extraction.
+paths. The first gap is about what the derates take between the late and the early clock of the
+budgets' reference register; the sign-off also picks that register on its own extraction.
 
 Worst paths
 -----------
