@@ -161,6 +161,13 @@ derates and with an ideal edge at the pin it reads 136.2 ps, and the model's arc
 The grade's abstract has release 1.0's size and 349 signal pins (``make lef-pins``); its
 supply pins (103 M7 straps of each net against 69 shapes) and obstructions differ.
 
+A trial after the sign-off (``build/fast_x``, hooks not committed) held every port buffer with
+dont_touch from detailed placement on, and put the stream data's hold pads in front of their
+loads instead of behind the input buffers. Its views passed all 159 items of the hand-off test,
+the five agreement items included, but in the top balanced to release 1.0 the insertion at SS
+came to -10.5 ps with the trunk on SLVT (FF +3.1 ps, TT -2.4 ps), and the flow's own final
+report read -34.8 ps and -518.3 ps of TNS at SS. The sign-off was not run on it.
+
 What failed or was not run
 --------------------------
 
