@@ -654,11 +654,17 @@ foreach {name group} $groups {
 if {[dict exists $block_timing through]} {
     dict for {from ends} [dict get $block_timing through] {
         dict for {to block_delay} $ends {
+            # The block's figure is its longest path to the output pin, on either edge. The top's
+            # worst path ends at a capture register, whose setup differs between a rising and a
+            # falling D, so each edge at the output pin is found on its own.
             set delays {}
             foreach block $blocks {
-                foreach found [path_times -through [get_pins $block/$from] -through [get_pins $block/$to] -path_delay max] {
-                    lassign $found slack times
-                    lappend delays [expr {[dict get $times $block/$to] - [dict get $times $block/$from]}]
+                foreach edge {rise fall} {
+                    foreach found [path_times -through [get_pins $block/$from] \
+                            -${edge}_through [get_pins $block/$to] -path_delay max] {
+                        lassign $found slack times
+                        lappend delays [expr {[dict get $times $block/$to] - [dict get $times $block/$from]}]
+                    }
                 }
             }
             if {![llength $delays]} {
