@@ -4,6 +4,8 @@
 # Each data bit reaches its two skid registers through the mux that the port's valid selects,
 # and hold repair pads the register's D pin behind that mux, which delays the valid's path to
 # all 128 enables as well. Padding the data bit's own net instead leaves the valid's path free.
+# The pads go in front of the net's loads, behind the port buffer, which is held from detailed
+# placement on.
 # The pads are SLVT, whose delay grows least from FF to SS, because the data's own setup at SS
 # pays for each picosecond of hold that they add at FF.
 proc pad_stream_inputs {patterns target most cell} {
@@ -25,7 +27,8 @@ proc pad_stream_inputs {patterns target most cell} {
                     set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
                 }
                 set name [string map {[ _ ] _} [get_full_name $port]]
-                insert_buffer -buffer_cell $cell -net [get_full_name $net] \
+                set loads [get_pins -of_objects $net -filter "direction == input"]
+                insert_buffer -buffer_cell $cell -load_pins $loads \
                     -buffer_name hold_${name}_$round -net_name hold_${name}_$round
                 incr added
             }
