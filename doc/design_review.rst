@@ -366,11 +366,11 @@ that closes it.
        ``wb_ready`` at 833 ps.
      - high
      - The reset's nets to these outputs route on M6 and M7 at three times the least width,
-       and the port buffers stay, which sign-off requires. The flow reads these paths about
-       34 ps worse than sign-off, about what the 5% derates take between the late and the
-       early clock of the budgets' reference register; sign-off passes them with 13 ps or
-       more. The ports behave as in release 1.0.
-     - sign-off ``slack``, runs 13 and 14
+       and the port buffers stay, which sign-off requires, at the size that placement gave
+       them. The flow reads these paths about 34 ps worse than sign-off, so the layout
+       constraints give the reset 170 ps; sign-off times 200 ps and passes them with 8.2 ps
+       (run 15). The ports behave as in release 1.0.
+     - sign-off ``slack``, runs 13 to 15
    * - H6
      - The floorplan places the pins from the RAM positions, so a moved macro would move pins.
      - moderate
@@ -380,10 +380,11 @@ that closes it.
      - A new clock tree that lands away from release 1.0's insertion moves every port budget
        against an unchanged chip.
      - high
-     - The grade's tree came out 17 ps later at SS. The trunk and clock gate cells above the
-       leaf buffers move to SLVT after the ECO, and the hand-off test times the grade's views
-       in a top balanced to release 1.0's and requires the insertion within 10 ps.
-     - ``make handoff-test HANDOFF_BALANCE=views``, run 14
+     - The grade's tree came out 17 ps later at SS (run 14). The first two levels of each
+       clock net's tree move to SLVT after the ECO (run 15: -6.2, -1.4 and +2.3 ps against
+       release 1.0 at SS, TT and FF), and the hand-off test times the grade's views in a top
+       balanced to release 1.0's and requires the insertion within 10 ps.
+     - ``make handoff-test HANDOFF_BALANCE=views``, runs 14 and 15
    * - H8
      - Release 1.0 uses 55.8% of the fixed core, so about 870 um2 stand between it and the
        floorplan check's bound of 58%.
@@ -391,4 +392,12 @@ that closes it.
      - SLVT in synthesis saved 345 um2 against RVT and LVT alone. The area budget is in the
        plan.
      - ``make check-final-floorplan GRADE=fast``, run 14
+   * - H9
+     - The hand-off test timed a path between ports in the top by its worst slack at the
+       capture register, whose setup differs between edges, and set it against the block's
+       longest path on either edge: on run 14's views the reset's arcs read up to 11 ps short.
+     - moderate
+     - The top's path is found for each edge at the output pin and the longest taken. A fault
+       that gives ``res_valid`` another corner's arcs fails the item.
+     - ``make handoff-test HANDOFF_FAULT=output_corner``, run 15
 

@@ -274,20 +274,20 @@ that you see.
   picoseconds, so each is a larger share of the period: 303 ps are left inside the block for the
   writeback inputs, and 103 ps for the reset's path to ``wb_ready``.
 - The clock tree. The grade's mean register arrival is within 10 ps of release 1.0's at SS, TT
-  and FF at the clock slew that the block's sign-off saw at its pin (-0.9, +4.8 and +8.9 ps),
-  so a tree balanced to release 1.0 needs no change. At zero input slew the FF model reads
-  10.6 ps later than release 1.0's. The clock pin's first buffer stands 56 um from the pin, so
-  your tree's last stage sees that wire.
+  and FF at the clock slew that the block's sign-off saw at its pin (-6.2, -1.4 and +2.3 ps),
+  and at zero input slew (-2.4, +1.3 and +4.0 ps), so a tree balanced to release 1.0 needs no
+  change. The tree's root buffer stands about 60 um from the clock pin, so your tree's last
+  stage sees that wire; the models' clock latency agrees with the block's own timing within
+  4.9 ps with it.
 - The timing models. Use ``views/fast`` at 833 ps. Their setup, hold and clock-to-output arcs
-  differ from release 1.0's, and five items of the hand-off test differ from the block's own
-  timing by 5.1 to 10.9 ps, on the reset's arcs to ``res_valid`` and ``inter_ready``, on
-  ``cmd_data[44]`` and on the FF clock latency. Check those paths on the flat netlist.
+  differ from release 1.0's. Every port buffer is a BUFx2 or BUFx3, and every item of the
+  hand-off test agrees with the block's own timing within 5 ps (run 15).
 - The supply pins. The M7 straps stand every 2.4 um for each net instead of 3.6 um, 103
   straps of ``VDD`` and 103 of ``VSS``, each 0.544 um wide over the full height of the core. The
   chip's M8 rows land on them as before. The abstract's size and its 349 signal pins are
   release 1.0's; its supply pins and obstructions differ, so the whole LEF differs.
-- Power. The standard cells switch a fifth more often, and the grade keeps 14% of its cells in
-  SLVT and 21% in LVT, so it draws more current and leaks more than release 1.0 (the README
+- Power. The standard cells switch a fifth more often, and the grade keeps 8% of its cells in
+  SLVT and 22% in LVT, so it draws more current and leaks more than release 1.0 (the README
   gives the figures). The grid that the chip's M8 must feed is the same 40 um pitch.
 - The ports, packets, reset behaviour and revision field are revision 1's.
 

@@ -260,7 +260,12 @@ a stream's valid selects the mux in front of all 128 registers of its skid buffe
 padding that the data inputs need goes on each data bit's own net ahead of that mux, so that
 the valid's path carries none. The reset's paths to the readies and ``res_valid`` are one gate
 between two port buffers, and ``src_ready`` and ``inter_ready`` are 206 to 233 um from
-``rst_n``. Those nets are routed on M6 and M7 at three times the least width.
+``rst_n``. Those nets are routed on M6 and M7 at three times the least width. Every port
+buffer but the scan enable's keeps the size that placement gave it (BUFx2 and BUFx3), so that
+the chip's driver and load see the same cells as the block's timing models; the layout
+constraints give the reset 170 ps instead of 200 ps, because the flow reads these paths about
+34 ps worse than the sign-off and would otherwise stall its repair on them (run 15). Sign-off
+times the specification's 200 ps.
 
 The area budget is the floorplan check's bound of 58% of the core (39,452 um2), 22,882 um2 with
 the RAMs' 11,228 um2, where release 1.0 uses 55.8%. That leaves about 870 um2 for the grade.
@@ -270,12 +275,14 @@ which costs no area, and the flow prefers Vt swaps to sizing.
 The Vt plan for the grade: synthesis maps to RVT, LVT and SLVT, with about 13% of its cells in
 SLVT, which go on the deep paths of the lanes, the predictor, the neighbor unit and the rank;
 repair may use SLVT from the first placement repair on; SLVT stays at most 28% of instances
-after every stage (14.1% at most in run 14). No cell is swapped back to RVT after closure,
-because the flow and the sign-off disagree by up to 34 ps on the port paths, which leaves the
-recovery no floor that holds at sign-off. The grade stays at 65% RVT, and its standard cells
-leak 111 uW at TT against release 1.0's 15 uW, 1.2% of the grade's 89 mW. The clock tree's
-trunk and clock gates are SLVT, which brings the clock to the registers when release 1.0's
-does.
+after every stage (13.0% at most in run 15, after synthesis). No cell is swapped back to RVT
+after closure, because the flow and the sign-off disagree by up to 34 ps on the port paths,
+which leaves the recovery no floor that holds at sign-off. The grade stays at 69% RVT, and its
+standard cells leak 78 uW at TT against release 1.0's 15 uW (run 15). The first two levels of
+each clock net's tree (9 buffers) are SLVT, which brings the clock to the registers within
+6.2 ps of release 1.0's at every corner. The stream data's hold pads are SLVT, whose delay
+grows least from FF to SS; where an input's hold at FF is under 9 ps once the constraints are
+read behind the extracted wires, its pads go to RVT one at a time (3 pads in run 15).
 
 The grid keeps release 1.0's layers, M5 and M6 pitches and pixel-RAM straps, and sets the M7
 straps every 2.4 um for each net instead of 3.6 um. The drop at 1.0 GHz was 2.87% at the worst

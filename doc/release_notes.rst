@@ -7,9 +7,9 @@ Fast grade (not released)
 Release 1.2 is to add the fast grade: revision 1 laid out again at 833 ps on release 1.0's
 outline and pins, so that it drops into the chip in place of release 1.0. ``make fast`` builds
 it into ``build/fast`` from revision 1's sources and ``flow/fast.mk``, and its own sign-off
-configuration passes on it (run 14). It is not released, because its hand-off views differ
-from its own timing on five items by up to 10.9 ps, and because the clean-checkout sign-off of
-all three configurations has not been run. The integration notes list what changes for the
+configuration passes on it (run 15), and its views pass every item of the hand-off test. It is
+not released, because the clean-checkout sign-off of all three configurations has not been
+run. The integration notes list what changes for the
 chip: the clock, the clock tree's insertion, the timing models, the supply straps and the
 power.
 

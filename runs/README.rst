@@ -144,13 +144,23 @@ DRC counts the router checker's markers on the final layout.
      - 0
      - 11,379
 
+   * - `15_fast_grade_views <15_fast_grade_views.rst>`_
+     - fast grade to GDS, SIGNOFF PASS of ``currant_msu-fast``, views that pass the hand-off test
+     - +8.2
+     - 0.0
+     - +8.4
+     - 0
+     - 0
+     - 11,156
+
 ``signoff.csv`` holds the main figures of the three layouts, written by the sign-off command with
 ``--record``: release 1.0's rows (``currant_msu``) in run 09, revision 1's
-(``currant_msu-eco``) in run 10 and the fast grade's (``currant_msu-fast``) in run 14. Later runs
+(``currant_msu-eco``) in run 10 and the fast grade's (``currant_msu-fast``) in run 15. Later runs
 are compared with it. Rows 12 and 13 give the flow's own figures at 833 ps, which read the
 reset's port paths about 34 ps worse than the sign-off. The area of rows 12 to 14 is summed over
 the final netlist's cells from their LEF sizes, taps and spare cells in, fill and decap out;
-counted so, release 1.0 has 10,786 um2.
+counted so, release 1.0 has 10,786 um2. Row 15 gives the sign-off's ``cell_area_um2``
+instead, which read 11,211 um2 for run 14's layout.
 
 Run a placement yourself with ``make place``. The timing summary is printed at
 the end and the paths are in ``build/flow/reports/3_4_timing.rpt``.

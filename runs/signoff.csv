@@ -41,15 +41,15 @@ currant_msu-fast,bench_cycles_mixed,441.4
 currant_msu-fast,bench_idle_end_ns,2830.6
 currant_msu-fast,bench_idle_start_ns,1162.6
 currant_msu-fast,bench_neighbor_loop_cycles,7
-currant_msu-fast,cell_area_um2,11210.9
+currant_msu-fast,cell_area_um2,11156.5
 currant_msu-fast,core_area_um2,39452.8
 currant_msu-fast,die_area_um2,41224.5
 currant_msu-fast,excepted_endpoints,0
 currant_msu-fast,exceptions,1
-currant_msu-fast,hold_slack_ns,0.010328
+currant_msu-fast,hold_slack_ns,0.008436
 currant_msu-fast,period_ns,0.833
-currant_msu-fast,power_mw,88.9666
-currant_msu-fast,setup_slack_ns,0.005195
+currant_msu-fast,power_mw,88.5752
+currant_msu-fast,setup_slack_ns,0.008164
 currant_msu-fast,synth_cells,66711
 currant_msu-fast,timed_endpoints,59887
-currant_msu-fast,wire_length_um,530854
+currant_msu-fast,wire_length_um,531904

@@ -33,7 +33,7 @@ revision 1 with its three ECO cells and nine changed nets marked.
 |---|---|---|---|
 | 1.0 | the first hard macro | `make gds`, `build/flow/` | commit `9d77efb`, run 09 |
 | 1.1 | release 1.0 and its metal-only revision 1, which sends the unit's revision (1) in bits 27:24 of each result record | `make eco-rev1`, `build/eco/` | commit `1a93fd8` (tag `release-1.1`), run 11 |
-| 1.2 (planned) | release 1.1 and the fast grade, revision 1 hardened again at 833 ps as a drop-in for release 1.0 | `make fast`, `build/fast/` | not yet: the grade's sign-off passes (run 14), but its hand-off test fails five agreement items and the clean-checkout run of all three configurations has not been made |
+| 1.2 (planned) | release 1.1 and the fast grade, revision 1 hardened again at 833 ps as a drop-in for release 1.0 | `make fast`, `build/fast/` | not yet: the grade's sign-off passes (run 15) and its views pass the hand-off test; the clean-checkout run of all three configurations has not been made |
 
 Revision 1 is an ECO on release 1.0's routed layout, so the release 1.0 RTL and flow stay
 as they are and `make` still rebuilds release 1.0's DEF byte for byte. The RTL, bench and
@@ -107,46 +107,42 @@ move came out the same, and the goals of the ECO are met:
 The fast grade is revision 1 laid out again at 833 ps (1.2 GHz) on release 1.0's outline,
 ports, pin positions and pin order, with its own sign-off configuration,
 `signoff/currant_msu_fast.toml`. [doc/layout_fast.png](doc/layout_fast.png) shows it by unit.
-Its figures come from run 14, built from the settings of commit `94b6c37`, beside release
-1.0's from run 09. Its own sign-off passed every check but `faults` (30 passed), where the two
-faults of the hand-off test cannot be judged while that test fails on the grade's views. The grade is not released:
-the open items after the table stand in `signoff/pending`.
+Its figures come from run 15, built and signed off from the settings of commit `a51eed9`
+(SIGNOFF PASS, 31 passed, with `--record`), beside release 1.0's from run 09. It is not yet
+released: release 1.2 stands in `signoff/pending` until the clean-checkout run of all three
+configurations.
 
 | Target | Limit | Fast grade | Release 1.0 | Run |
 |---|---|---|---|---|
-| setup, `func`, SS | slack >= 0 at 833 ps | +5.2 ps (TT +41.1, FF +54.1) | +19.5 ps at 1.0 GHz | sign-off, run 14 |
-| hold, `func` | slack >= 0, at least +6 ps at FF | +10.3 ps at FF (TT +18.2, SS +30.1) | +9.2 ps at FF | sign-off, run 14 |
-| setup and hold, `shift`, 100 MHz | slack >= 0 | +5,818.8 ps at SS, +10.3 ps at FF | +5,654.7 ps, +9.2 ps | sign-off, run 14 |
-| period | at most 0.833 ns | 0.833 ns | 1.0 ns | sign-off `period_ns`, run 14 |
-| port budgets | unchanged in ps (400, 450, 500, 400, reset 200) | met; reset to `inter_ready` +13.5 ps at SS, the tightest | met | sign-off `slack`, run 14 |
-| outline, ports, pins, pin order | release 1.0's | the same; the abstract's 349 signal pins equal release 1.0's | | sign-off `frozen`, `make lef-pins`, run 14 |
-| clock insertion | mean register arrival within 10 ps of release 1.0's at SS, TT and FF | -0.9, +4.8, +8.9 ps at the block's pin slew; +3.1, +7.6, +10.6 ps at zero slew | | `make handoff-test HANDOFF_BALANCE=views`, run 14 |
-| utilization | at most 58% of the core | 57.3% final | 55.8% | sign-off, run 14 |
-| SLVT share, every stage | at most 28% | at most 14.1% (13.0% after synthesis) | at most 0.9% | `make vt-mix-stages`, run 14 |
-| RVT share after closure | at least 35% | 65.1% (no cell swapped back) | 92.4% | `make vt-mix-stages`, run 14 |
-| LVT share, final | reported | 20.9% | 7.3% | `make vt-mix-stages`, run 14 |
-| leakage, TT, standard cells | reported | 111.4 uW (no recovery) | 24.11 uW before recovery, 15.40 uW after | Vt recovery report, run 14 |
-| power, TT, workload | reported | 88.97 mW, of which 56.90 mW in the RAMs and 1.17 mW leakage | 77.91 mW | sign-off, run 14 |
-| idle power, TT | at most 15% of workload | 7.2% (2.977 mW against 41.323 mW, switching scaled to 833 ps) | 6.3% | `make idle-power GRADE=fast`, run 14 |
-| static IR drop | at most 3% a rail at the worst of six offsets | VDD 2.43% (17.0 mV) at the worst offset (24 um), VSS at most 2.22%; every offset passes | 2.87% VDD | `make ir-offsets GRADE=fast`, run 14 |
-| throughput, loop | 32x32 <= 700, 16x16 <= 200 cycles, loop <= 8 | 655, 174, 7 cycles | 655, 174, 7 | sign-off `bench`, run 14 |
-| placed instances | at most 100,000, same spare plan | 78,150 placed, of which 1,054 spare cells in 62 clusters; 66,711 synthesized | 71,499 | sign-off, run 14 |
-| clock tree | slew at most 60 ps, port skew within limits | latency 237.6 ps, skew 31.7 ps, port skew 17.1 ps, slew 26.0 ps at SS | 32.0 ps slew, 16.3 ps port skew | sign-off `clocks`, run 14 |
-| scan | 8 chains, shift works | 1,435 to 1,436 flops, every chain passes | same | `make scan-shift GRADE=fast`, run 14 |
-| four-state reset | no unknown control output after reset | passes on the RTL and the final netlist | same | `make xcheck`, `make xcheck-netlist`, run 14 |
-| hand-off views | read by a chip top at 833 ps, SS, TT and FF | 154 of 159 items; 157 of 162 in a top balanced to release 1.0 | 106 of 106 | `make handoff-test`, run 14 |
+| setup, `func`, SS | slack >= 0 at 833 ps | +8.2 ps (TT +39.7, FF +52.9) | +19.5 ps at 1.0 GHz | sign-off, run 15 |
+| hold, `func` | slack >= 0, at least +6 ps at FF | +8.4 ps at FF (TT +11.2, SS +19.2) | +9.2 ps at FF | sign-off, run 15 |
+| setup and hold, `shift`, 100 MHz | slack >= 0 | +5,793.4 ps at SS, +8.4 ps at FF | +5,654.7 ps, +9.2 ps | sign-off, run 15 |
+| period | at most 0.833 ns | 0.833 ns | 1.0 ns | sign-off `period_ns`, run 15 |
+| port budgets | unchanged in ps (400, 450, 500, 400, reset 200) | met; reset to `src_ready` +8.2 ps at SS, the tightest | met | sign-off `slack`, run 15 |
+| outline, ports, pins, pin order | release 1.0's | the same; the abstract's 349 signal pins equal release 1.0's | | sign-off `frozen`, `make lef-pins`, run 15 |
+| clock insertion | mean register arrival within 10 ps of release 1.0's at SS, TT and FF | -6.2, -1.4, +2.3 ps at the block's pin slew; -2.4, +1.3, +4.0 ps at zero slew | | `make handoff-test HANDOFF_BALANCE=views`, run 15 |
+| utilization | at most 58% of the core | 57.2% final | 55.8% | sign-off, run 15 |
+| SLVT share, every stage | at most 28% | at most 13.0% (after synthesis), 8.4% final | at most 0.9% | `make vt-mix-stages`, run 15 |
+| RVT share after closure | at least 35% | 69.2% (no cell swapped back for leakage) | 92.4% | `make vt-mix-stages`, run 15 |
+| LVT share, final | reported | 22.4% | 7.3% | `make vt-mix-stages`, run 15 |
+| leakage, TT, standard cells | reported | 78.4 uW (no recovery) | 24.11 uW before recovery, 15.40 uW after | Vt recovery report, run 15 |
+| power, TT, workload | reported | 88.58 mW, of which 56.90 mW in the RAMs and 1.14 mW leakage | 77.91 mW | sign-off, run 15 |
+| idle power, TT | at most 15% of workload | 7.0% (2.878 mW against 40.933 mW, switching scaled to 833 ps) | 6.3% | `make idle-power GRADE=fast`, run 15 |
+| static IR drop | at most 3% a rail at the worst of six offsets | IRROW | 2.87% VDD | `make ir-offsets GRADE=fast`, run 15 |
+| throughput, loop | 32x32 <= 700, 16x16 <= 200 cycles, loop <= 8 | 655, 174, 7 cycles | 655, 174, 7 | sign-off `bench`, run 15 |
+| placed instances | at most 100,000, same spare plan | 77,754 placed, of which 1,054 spare cells in 62 clusters; 66,711 synthesized | 71,499 | sign-off, run 15 |
+| clock tree | slew at most 60 ps, port skew within limits | latency 231.0 ps, skew 44.4 ps, port skew 24.1 ps (limit 41.7), slew 25.1 ps at SS | 32.0 ps slew, 16.3 ps port skew | sign-off `clocks`, run 15 |
+| scan | 8 chains, shift works | 1,435 to 1,436 flops, every chain passes | same | `make scan-shift GRADE=fast`, run 15 |
+| four-state reset | no unknown control output after reset | passes on the RTL and the final netlist | same | `make xcheck`, `make xcheck-netlist`, run 15 |
+| hand-off views | read by a chip top at 833 ps, SS, TT and FF | 159 of 159 items; 162 of 162 in a top balanced to release 1.0 | 106 of 106 | `make handoff-test`, run 15 |
 
 Open:
 
-- The hand-off test fails five agreement items between the grade's Liberty models and its own
-  timing: `rst_n` to `res_valid` and to `inter_ready` read 6.7 to 10.9 ps faster in the
-  models, `cmd_data[44]` setup 5.8 ps, and the FF clock latency 5.1 ps, where 5 ps is the
-  limit. Every port budget holds in both tops. `cmd_data[44]` reaches its first buffer 110 um
-  from the pin, and the clock's root buffer stands 56 um from the clock pin.
-- At zero input slew the FF clock tree path of the grade's model is 10.6 ps later than release
-  1.0's; at the block's own pin slew it is 8.9 ps.
 - Release 1.2 needs a clean-checkout `make signoff` of all three configurations under
-  `--release`, which has not been run.
+  `--release`.
+- The models' clock latency agrees with the block's own timing within 4.9 ps at FF against the
+  hand-off test's 5 ps. It rests on where the tree builder puts the root buffer (about 60 um
+  from the clock pin), which the flow does not set; run 15 shows the builds that moved it.
 
 ## Running it
 
@@ -223,9 +219,10 @@ Closed:
 - Release 1.0 (run 09).
 - Revision 1, the metal-only ECO with the revision field, signed off in its own
   configuration (run 10), and release 1.1 with both layouts (run 11).
-- The fast grade at 833 ps: its own sign-off configuration passes (run 14), with the grid,
-  clock tree and port paths planned in the plan's fast grade section, and the fast grade
-  review's findings H1 to H8 each with its fix.
+- The fast grade at 833 ps: its own sign-off configuration passes (run 15), with the grid,
+  clock tree and port paths planned in the plan's fast grade section, the fast grade
+  review's findings H1 to H9 each with its fix, and views that pass every item of the
+  hand-off test, alone and in a top balanced to release 1.0.
 - The release 1.0 review's findings G1 to G6: the flow SDC's `scan_en` comment, TT in
   the hand-off test, the layout picture by unit, a bench case where the freed buffer
   half binds the header bound (caught by a late-freeing mutant), the proofs of
@@ -233,9 +230,7 @@ Closed:
 
 Open:
 
-- The fast grade's hand-off test fails five agreement items, its FF clock tree path is 10.6 ps
-  later than release 1.0's at zero input slew, and release 1.2 has not been made (see the fast
-  grade's table and `signoff/pending`).
+- Release 1.2 has not been made (see the fast grade's table and `signoff/pending`).
 - Mutant 108 of release 1.0's draw survives: a block command taken into slot 1 also
   writes its `have_left` bit into slot 0 of the decoder. It is argued to change no
   output, but no proof shows it: on the unit the proof is undecided, the decoder alone
