@@ -109,8 +109,8 @@ ports, pin positions and pin order, with its own sign-off configuration,
 `signoff/currant_msu_fast.toml`. [doc/layout_fast.png](doc/layout_fast.png) shows it by unit.
 Its figures come from run 15, built and signed off from the settings of commit `a51eed9`
 (SIGNOFF PASS, 31 passed, with `--record`), beside release 1.0's from run 09. It is not yet
-released: release 1.2 stands in `signoff/pending` until the clean-checkout run of all three
-configurations.
+released: release 1.2 is the clean-checkout run of all three configurations under
+`--release`, with nothing on the pending list.
 
 | Target | Limit | Fast grade | Release 1.0 | Run |
 |---|---|---|---|---|
@@ -230,7 +230,7 @@ Closed:
 
 Open:
 
-- Release 1.2 has not been made (see the fast grade's table and `signoff/pending`).
+- Release 1.2 has not been made (see the fast grade's table).
 - Mutant 108 of release 1.0's draw survives: a block command taken into slot 1 also
   writes its `have_left` bit into slot 0 of the decoder. It is argued to change no
   output, but no proof shows it: on the unit the proof is undecided, the decoder alone
