@@ -126,7 +126,7 @@ Results
      - 88.58 mW, 56.90 mW of it in the RAMs, 1.14 mW leakage
      - 88.97 mW
    * - IR drop, worst of six offsets
-     - 2.43% ``VDD`` (17.0 mV) at the sign-off feed offset (24 um); six offsets: see below
+     - 2.43% ``VDD`` (17.0 mV) at 24 um; 2.22% ``VSS`` at 4 um
      - 2.43% ``VDD`` at 24 um
    * - clock insertion against release 1.0's views (at the block's pin slew; at zero slew)
      - -6.2, -1.4, +2.3 ps; -2.4, +1.3, +4.0 ps
@@ -172,7 +172,16 @@ chains (1,435 to 1,436 flops), idle power 7.0% (2.878 mW against 40.933 mW), the
 check on the RTL and on the final netlist, and ``make lef-pins`` (release 1.0's size and 349
 signal pins; 103 supply straps of each net against 69).
 
-IR6_15
+``make ir-offsets GRADE=fast`` (six offsets, 26 minutes)::
+
+    offset_um  VDD_pct  VSS_pct  check  worst VDD point
+          0.0     0.98     0.70  pass   u_src_buf.u_ram0.u_macro (10.52, 152.784)
+          4.0     1.05     2.22  pass   u_inter_buf.u_ram0.u_macro (10.52, 127.152)
+          8.0     1.05     1.95  pass   u_inter_buf.u_ram0.u_macro (10.52, 127.152)
+         16.0     0.76     1.34  pass   clkbuf_2_2__f__012644_ (199.584, 96.93)
+         24.0     2.43     0.97  pass   u_src_buf.u_ram0.u_macro (10.52, 152.784)
+         32.0     1.78     1.03  pass   u_src_buf.u_ram0.u_macro (10.52, 152.784)
+    ir_offsets: worst drop 2.43% at offset 24 um
 
 What failed or was not run
 --------------------------

@@ -128,7 +128,7 @@ released: release 1.2 is the clean-checkout run of all three configurations unde
 | leakage, TT, standard cells | reported | 78.4 uW (no recovery) | 24.11 uW before recovery, 15.40 uW after | Vt recovery report, run 15 |
 | power, TT, workload | reported | 88.58 mW, of which 56.90 mW in the RAMs and 1.14 mW leakage | 77.91 mW | sign-off, run 15 |
 | idle power, TT | at most 15% of workload | 7.0% (2.878 mW against 40.933 mW, switching scaled to 833 ps) | 6.3% | `make idle-power GRADE=fast`, run 15 |
-| static IR drop | at most 3% a rail at the worst of six offsets | IRROW | 2.87% VDD | `make ir-offsets GRADE=fast`, run 15 |
+| static IR drop | at most 3% a rail at the worst of six offsets | VDD 2.43% (17.0 mV) at the worst offset (24 um), VSS at most 2.22%; every offset passes | 2.87% VDD | `make ir-offsets GRADE=fast`, run 15 |
 | throughput, loop | 32x32 <= 700, 16x16 <= 200 cycles, loop <= 8 | 655, 174, 7 cycles | 655, 174, 7 | sign-off `bench`, run 15 |
 | placed instances | at most 100,000, same spare plan | 77,754 placed, of which 1,054 spare cells in 62 clusters; 66,711 synthesized | 71,499 | sign-off, run 15 |
 | clock tree | slew at most 60 ps, port skew within limits | latency 231.0 ps, skew 44.4 ps, port skew 24.1 ps (limit 41.7), slew 25.1 ps at SS | 32.0 ps slew, 16.3 ps port skew | sign-off `clocks`, run 15 |
