@@ -291,5 +291,5 @@ row and draw their current and that of their neighbors up the M7 straps. At 833 
 cells switch a fifth more often, and the starting layout read 3.20% (22.4 mV) on release 1.0's
 grid. The drop along the straps scales with their resistance, so half again as many straps bring
 it to about two thirds. The grade's final layout read at most 2.43% (17.0 mV) on ``VDD`` over
-six offsets of the chip's rows (run 14).
+six offsets of the chip's rows (runs 14 and 15).
 
