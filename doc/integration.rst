@@ -267,7 +267,7 @@ Fast grade
 The fast grade is revision 1 laid out again to run at 833 ps (1.2 GHz). It has release 1.0's
 outline, ports, signal pin positions and pin order, so it takes release 1.0's place in the
 chip's floorplan and routing. Its views are in ``views/fast``, with the netlist and SPEF in
-``build/fast/views``. It is not released yet (see the README), and these are the differences
+``build/fast/views``. It is released in release 1.2 (run 16), and these are the differences
 that you see.
 
 - The clock. Run the block's ``clk`` at up to 1.2 GHz. The port budgets stay as they are in

@@ -1,17 +1,52 @@
 Currant-MSU release notes
 =========================
 
-Fast grade (not released)
--------------------------
+Release 1.2
+-----------
 
-Release 1.2 is to add the fast grade: revision 1 laid out again at 833 ps on release 1.0's
-outline and pins, so that it drops into the chip in place of release 1.0. ``make fast`` builds
-it into ``build/fast`` from revision 1's sources and ``flow/fast.mk``, and its own sign-off
-configuration passes on it (run 15), and its views pass every item of the hand-off test. It is
-not released, because the clean-checkout sign-off of all three configurations has not been
-run. The integration notes list what changes for the
-chip: the clock, the clock tree's insertion, the timing models, the supply straps and the
-power.
+Release 1.2 adds the fast grade to release 1.1: revision 1 laid out again at 833 ps (1.2 GHz)
+on release 1.0's outline, ports, signal pin positions and pin order, so that it drops into the
+chip in place of release 1.0. It is built from commit ``dcc9e58`` and signed off by run 16 in
+``runs/``: in a clean checkout ``make signoff`` rebuilt release 1.0, revision 1 and the fast
+grade, their views and the project's own checks, and the sign-off of all three configurations
+under ``--release`` gave SIGNOFF PASS.
+
+It contains:
+
+- release 1.0 and revision 1 as they were, rebuilt to the same DEF, GDS, netlist and SPEF;
+- the fast grade's layout, made by ``make fast`` into ``build/fast`` from revision 1's
+  sources with ``flow/fast.mk``, its layout constraints (``constraints/fast/``) and the stage
+  hooks in ``tools/hooks/fast``;
+- the fast grade's hand-off views in ``views/fast`` and ``build/fast/views``, made as release
+  1.0's;
+- the grade's sign-off configuration, ``signoff/currant_msu_fast.toml``.
+
+What changes for the chip, where the fast grade takes release 1.0's place (the integration
+notes give the details):
+
+- The clock. ``clk`` may run at up to 1.2 GHz; the port budgets stay as they are in
+  picoseconds.
+- The clock tree's insertion. The grade's mean register arrival is within 6.2 ps of release
+  1.0's at SS, TT and FF, so the chip's tree needs no change.
+- The timing models. Use ``views/fast``; every port is behind a BUFx2 or BUFx3.
+- The supply pins. M7 straps every 2.4 um for each net (103 of ``VDD`` and 103 of ``VSS``)
+  instead of 3.6 um; the chip's M8 rows land on them as before, and the worst static drop
+  at any of six offsets of those rows is 2.43%.
+- Power. 88.58 mW at TT on the workload (release 1.0: 77.91 mW), 1.14 mW of it leakage.
+
+Known limits of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of releases 1.0 and 1.1 hold. In addition:
+
+- The fast grade's models give the clock latency within 4.9 ps of the block's own timing at
+  FF, against the hand-off test's 5 ps. It rests on where the tree builder put the root
+  buffer, about 60 um from the clock pin, which the flow does not set.
+- The flow reads the reset's paths to the ready outputs about 34 ps worse than the sign-off,
+  and its layout constraints give the reset 170 ps for that; the sign-off times 200 ps and
+  passes them by 8.2 ps at SS, the grade's least setup slack.
+- The fast grade's standard cells are 8.4% SLVT and 22.4% LVT, with no recovery to RVT, and
+  leak 78.4 uW at TT against release 1.0's 15.4 uW.
 
 Release 1.1
 -----------

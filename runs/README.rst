@@ -153,6 +153,15 @@ DRC counts the router checker's markers on the final layout.
      - 0
      - 11,156
 
+   * - `16_release_1_2 <16_release_1_2.rst>`_
+     - release 1.2: the three layouts from a clean checkout, SIGNOFF PASS of all three under ``--release``
+     - +8.2
+     - 0.0
+     - +8.4
+     - 0
+     - 0
+     - 11,156
+
 ``signoff.csv`` holds the main figures of the three layouts, written by the sign-off command with
 ``--record``: release 1.0's rows (``currant_msu``) in run 09, revision 1's
 (``currant_msu-eco``) in run 10 and the fast grade's (``currant_msu-fast``) in run 15. Later runs

@@ -33,7 +33,7 @@ revision 1 with its three ECO cells and nine changed nets marked.
 |---|---|---|---|
 | 1.0 | the first hard macro | `make gds`, `build/flow/` | commit `9d77efb`, run 09 |
 | 1.1 | release 1.0 and its metal-only revision 1, which sends the unit's revision (1) in bits 27:24 of each result record | `make eco-rev1`, `build/eco/` | commit `1a93fd8` (tag `release-1.1`), run 11 |
-| 1.2 (planned) | release 1.1 and the fast grade, revision 1 hardened again at 833 ps as a drop-in for release 1.0 | `make fast`, `build/fast/` | not yet: the grade's sign-off passes (run 15) and its views pass the hand-off test; the clean-checkout run of all three configurations has not been made |
+| 1.2 | release 1.1 and the fast grade, revision 1 hardened again at 833 ps as a drop-in for release 1.0 | `make fast`, `build/fast/` | commit `dcc9e58` (tag `release-1.2`), run 16 |
 
 Revision 1 is an ECO on release 1.0's routed layout, so the release 1.0 RTL and flow stay
 as they are and `make` still rebuilds release 1.0's DEF byte for byte. The RTL, bench and
@@ -108,9 +108,9 @@ The fast grade is revision 1 laid out again at 833 ps (1.2 GHz) on release 1.0's
 ports, pin positions and pin order, with its own sign-off configuration,
 `signoff/currant_msu_fast.toml`. [doc/layout_fast.png](doc/layout_fast.png) shows it by unit.
 Its figures come from run 15, built and signed off from the settings of commit `a51eed9`
-(SIGNOFF PASS, 31 passed, with `--record`), beside release 1.0's from run 09. It is not yet
-released: release 1.2 is the clean-checkout run of all three configurations under
-`--release`, with nothing on the pending list.
+(SIGNOFF PASS, 31 passed, with `--record`), beside release 1.0's from run 09. It is
+released as part of release 1.2 (run 16: a clean checkout of commit `dcc9e58` rebuilt the
+same layout and signed off all three configurations under `--release`).
 
 | Target | Limit | Fast grade | Release 1.0 | Run |
 |---|---|---|---|---|
@@ -138,8 +138,6 @@ released: release 1.2 is the clean-checkout run of all three configurations unde
 
 Open:
 
-- Release 1.2 needs a clean-checkout `make signoff` of all three configurations under
-  `--release`.
 - The models' clock latency agrees with the block's own timing within 4.9 ps at FF against the
   hand-off test's 5 ps. It rests on where the tree builder puts the root buffer (about 60 um
   from the clock pin), which the flow does not set; run 15 shows the builds that moved it.
@@ -219,6 +217,8 @@ Closed:
 - Release 1.0 (run 09).
 - Revision 1, the metal-only ECO with the revision field, signed off in its own
   configuration (run 10), and release 1.1 with both layouts (run 11).
+- Release 1.2 (run 16): release 1.0, revision 1 and the fast grade rebuilt from a clean
+  checkout and signed off under `--release`.
 - The fast grade at 833 ps: its own sign-off configuration passes (run 15), with the grid,
   clock tree and port paths planned in the plan's fast grade section, the fast grade
   review's findings H1 to H9 each with its fix, and views that pass every item of the
@@ -230,7 +230,6 @@ Closed:
 
 Open:
 
-- Release 1.2 has not been made (see the fast grade's table).
 - Mutant 108 of release 1.0's draw survives: a block command taken into slot 1 also
   writes its `have_left` bit into slot 0 of the decoder. It is argued to change no
   output, but no proof shows it: on the unit the proof is undecided, the decoder alone
