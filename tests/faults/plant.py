@@ -111,6 +111,43 @@ def late_clock(path, late):
     print(f"plant: made the clock tree paths of {path} {late:g} ps later")
 
 
+def move_metal(path, layer, shift):
+    """Shift one wire of a metal layer across its length, in the top cell of a GDS."""
+    import klayout.db as db
+
+    match = re.fullmatch(r"(\d+)/(\d+)", layer)
+    if not match:
+        sys.exit(f"plant: layer {layer} is not LAYER/DATATYPE")
+    layout = db.Layout()
+    layout.read(path)
+    if not layout.top_cells():
+        sys.exit(f"plant: {path} has no top cell")
+
+    # Pick the first wire of the layer in the design's top cell
+    # The design is the top cell with the most instances, because masters left unused by a Vt swap are top cells too.
+    top = max(layout.top_cells(), key=lambda cell: cell.child_instances())
+    index = layout.find_layer(int(match.group(1)), int(match.group(2)))
+    wires = top.shapes(index).each() if index is not None else []
+    shape = next((wire for wire in wires if wire.is_box() or wire.is_path() or wire.is_polygon()), None)
+    if shape is None:
+        sys.exit(f"plant: no shape on {layer} in the top cell {top.name} of {path}")
+
+    # Shift it across its length
+    box = shape.bbox()
+    across = "y" if box.width() >= box.height() else "x"
+    distance = int(round(shift / layout.dbu))
+    shape.transform(db.Trans(0, distance) if across == "y" else db.Trans(distance, 0))
+    layout.update()
+
+    # Write in place without time stamps
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(path, options)
+    print(f"plant: shifted a {layer} wire at {box.center().to_dtype(layout.dbu)} by {shift:g} um in {across} "
+          f"in {top.name} of {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="fault", required=True)
@@ -133,6 +170,10 @@ def main():
     clock = sub.add_parser("late-clock")
     clock.add_argument("liberty")
     clock.add_argument("--late", type=float, default=30.0)
+    metal = sub.add_parser("move-metal")
+    metal.add_argument("gds")
+    metal.add_argument("--layer", default="20/0")
+    metal.add_argument("--shift", type=float, default=0.144)
     args = parser.parse_args()
 
     if args.fault == "move-pin":
@@ -149,6 +190,8 @@ def main():
         drop_lef_pin(args.lef, args.pin)
     elif args.fault == "late-clock":
         late_clock(args.liberty, args.late)
+    elif args.fault == "move-metal":
+        move_metal(args.gds, args.layer, args.shift)
     return 0
 
 
