@@ -10,6 +10,7 @@ include tools/mutant_proof.mk
 include scripts/checks.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/recovery.mk
 
 FLOW_DIR ?= build/flow
 export RESULTS_DIR = $(abspath $(FLOW_DIR))
@@ -133,17 +134,18 @@ clock-check:
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) TIMING_CORNERS=ss $(call pnr_command,scripts/clock_tree.tcl)
 
 # Sign-off
-# Release 1.0, its revision 1 ECO and the fast grade are rebuilt as their inputs require, the
-# project's own checks of all three run first, and then the sign-off of each, one at a time,
+# Release 1.0, its revision 1 ECO, the fast grade and its leakage recovery are rebuilt as their
+# inputs require, the project's own checks of all four run first, and then the sign-off of each, one at a time,
 # because each takes most of the memory. The logs go to files, so that the target can run in
 # the background.
 SIGNOFF_ARGS ?=
 FAST_DIR = build/fast
-signoff_configs = release_1_0:signoff/currant_msu.toml revision_1:signoff/currant_msu_eco.toml fast_grade:signoff/currant_msu_fast.toml
-signoff: gds clock-report scan-shift idle-power xcheck xcheck-netlist views eco-checks fast-checks
+signoff_configs = release_1_0:signoff/currant_msu.toml revision_1:signoff/currant_msu_eco.toml fast_grade:signoff/currant_msu_fast.toml \
+    fast_recovery:signoff/currant_msu_fast_recovery.toml
+signoff: gds clock-report scan-shift idle-power xcheck xcheck-netlist views eco-checks fast-checks recovery-checks
 	$(MAKE) --no-print-directory check-final-vt-mix check-final-floorplan
-	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(VIEWS_DIR) $(ECO_DIR)/views $(FAST_DIR)/views"
-	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(FAST_DIR)/views" HANDOFF_BALANCE=views
+	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(VIEWS_DIR) $(ECO_DIR)/views $(FAST_DIR)/views $(RECOVERY_DIR)/views"
+	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(FAST_DIR)/views $(RECOVERY_DIR)/views" HANDOFF_BALANCE=views
 	@status=0; \
 	for entry in $(signoff_configs); do \
 	    name=$${entry%%:*}; config=$${entry#*:}; log=$(LOG_DIR)/signoff_$$name.log; \
@@ -235,7 +237,7 @@ path-groups:
 PICTURE_OUT ?= doc/layout.png
 layout-picture:
 	$(PYTHON_EXE) flow/picture.py --def $(FLOW_DIR)/6_final.def --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) \
-	    --out $(PICTURE_OUT)
+	    --out $(PICTURE_OUT) $(PICTURE_ARGS)
 	pngquant 32 --speed 1 --force --ext .png $(PICTURE_OUT)
 	@echo "layout-picture: wrote $(PICTURE_OUT) ($$(stat -c %s $(PICTURE_OUT)) bytes)"
 
