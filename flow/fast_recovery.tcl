@@ -19,9 +19,10 @@ while {[gets $table line] >= 0} {
 close $table
 
 # Set the floors
-# Each class of path keeps the recovery's floor plus the gap that the correlation left for it,
-# or its start slack where that is less. Input paths also keep the grade's clock lead over
-# release 1.0, which the balanced top takes off their setup.
+# Each class of setup path keeps the recovery's floor plus the gap that the correlation left for
+# it, or its start slack where that is less. Input paths also keep the grade's clock lead over
+# release 1.0, which the balanced top takes off their setup. Hold at FF is judged in a session of
+# its own after the swaps.
 set inputs [get_ports {cmd_* src_* inter_* wb_* res_ready}]
 set outputs [all_outputs]
 proc path_slack {args} {
@@ -32,16 +33,14 @@ proc path_slack {args} {
     get_property [lindex $paths 0] slack
 }
 proc slacks {} {
-    list [worst_slack -max -corner ss] [path_slack -from $::inputs] [path_slack -to $::outputs] \
-        [worst_slack -min -corner ff]
+    list [worst_slack -max -corner ss] [path_slack -from $::inputs] [path_slack -to $::outputs]
 }
 set start [slacks]
 set wanted [list [expr {$::env(RECOVERY_FLOOR) + $::env(RECOVERY_GAP_REGISTER)}] \
     [expr {$::env(RECOVERY_FLOOR) + $::env(RECOVERY_GAP_INPUT) + $::env(RECOVERY_INPUT_LEAD)}] \
-    [expr {$::env(RECOVERY_FLOOR) + $::env(RECOVERY_GAP_OUTPUT)}] \
-    [expr {$::env(RECOVERY_HOLD_FLOOR) + $::env(RECOVERY_GAP_HOLD)}]]
+    [expr {$::env(RECOVERY_FLOOR) + $::env(RECOVERY_GAP_OUTPUT)}]]
 set floors [lmap have $start want $wanted { expr {min($have, $want)} }]
-set labels {"setup, every path" "setup, input ports" "setup, output ports" "hold at FF"}
+set labels {"setup, every path" "setup, input ports" "setup, output ports"}
 foreach label $labels have $start floor $floors {
     puts [format "recovery: %-20s start %6.1f ps, floor %6.1f ps" $label $have $floor]
 }
@@ -88,31 +87,18 @@ puts "recovery: [llength $movable] LVT and SLVT cells outside the clock network"
 # Paths of each class that fall under its floor are listed, and the cells of the batch on them
 # or on their nets are returned, the capture register included.
 proc cells_on_failing_paths {batch} {
-    lassign $::floors every input output hold
+    lassign $::floors every input output
     set count 0
     set found {}
     foreach {floor query} [list $every {-path_delay max -corner ss} $input [list -from $::inputs -path_delay max -corner ss] \
-                           $output [list -to $::outputs -path_delay max -corner ss] $hold {-path_delay min -corner ff}] {
+                           $output [list -to $::outputs -path_delay max -corner ss]] {
         # Read each path before the next query, which frees the paths of this one.
         foreach path [find_timing_paths {*}$query -group_path_count 500 -endpoint_path_count 1 \
                           -slack_max [expr {$floor - 0.001}]] {
             incr count
-            # Take the batch's cells on the path and those that load its nets, because a swapped
-            # cell's input capacitance slows the net that it hangs on. Ports have no cell.
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
-                    continue
-                }
-                set pins [list $pin]
-                if {[get_property $pin direction] eq "output"} {
-                    set pins [get_pins -of_objects [get_nets -of_objects $pin]]
-                }
-                foreach other $pins {
-                    set inst [sta::sta_to_db_inst [get_cells -of_objects $other]]
-                    if {[dict exists $batch $inst]} {
-                        dict set found $inst 1
-                    }
+            foreach inst [path_cells $path] {
+                if {[dict exists $batch $inst]} {
+                    dict set found $inst 1
                 }
             }
         }

@@ -6,7 +6,6 @@
 RECOVERY_DIR ?= build/fast_recovery
 RECOVERY_START ?= build/fast
 RECOVERY_SHA256 = eco/fast_1_2.sha256
-RECOVERY_CORNERS = ss ff
 
 # Floors
 # Every setup path at SS keeps 5 ps, plus the gap by which the stage's timing read its class
@@ -22,6 +21,7 @@ export RECOVERY_GAP_HOLD = 0.1
 # Cells are swapped in bands of setup slack at SS, from the most down, in ps.
 export RECOVERY_BANDS = 400 200 100 60 40 25 15 0
 RECOVERY_MAX_LEAKAGE_UW = 39.2
+RECOVERY_ROUNDS = 8
 
 # Vt implants
 # The kit draws LVT on 98/0 and SLVT on 97/0, one rectangle over each cell, and RVT with neither.
@@ -31,8 +31,12 @@ VT_IMPLANT_LAYERS = 97/0 98/0
 # Timing of the stage
 # The place-and-route tool's timer reads the port paths up to 37 ps and the register paths up to
 # 30 ps apart from the sign-off on the grade (run 17), so the stage times and decides in OpenROAD,
-# on the same extraction and constraints as the sign-off. The place-and-route tool then applies
-# the swaps to its own database.
+# on the same extraction and constraints as the sign-off, with one corner loaded a session as the
+# sign-off has it: the swaps are chosen at SS. The timer maps a swapped cell's arcs by position,
+# which misread some full adders by 11 ps, so rounds of fresh sessions on the swapped DEF, one at
+# SS and one at FF, take back the swaps on any path under a floor, hold at FF included, for at
+# most RECOVERY_ROUNDS rounds. The place-and-route tool then applies the swaps that stay to its
+# own database.
 recovery_timer = openroad -no_init -no_splash -threads $(THREADS) -exit
 recovery_settings = flow/recovery.mk $(settings)
 
@@ -56,9 +60,11 @@ recovery-start:
 # FLOW_DIR is RECOVERY_DIR here.
 recovery_cells_command = $(PYTHON) scripts/cell_table.py --leakage-libs $(TT_LIB_FILES) --delay-libs $(SS_LIB_FILES) \
     --out $(FLOW_DIR)/6_0_cells.tsv
-recovery_swap_command = TIMING_CORNERS='$(RECOVERY_CORNERS)' RECOVERY_DEF=$(RECOVERY_START)/6_final.def \
+recovery_swap_command = TIMING_CORNERS=ss RECOVERY_DEF=$(RECOVERY_START)/6_final.def \
     RECOVERY_SPEF=$(FLOW_DIR)/6_1_recovery.spef RECOVERY_CELLS=$(FLOW_DIR)/6_0_cells.tsv \
     $(recovery_timer) flow/fast_recovery.tcl
+recovery_check_command = RECOVERY_START_DEF=$(RECOVERY_START)/6_final.def RECOVERY_TIMER='$(recovery_timer)' \
+    RECOVERY_ROUNDS=$(RECOVERY_ROUNDS) LOG_DIR=$(LOG_DIR) flow/recovery_rounds.sh
 recovery_final_command = TIMING_CORNERS=tt RECOVERY_START=$(RECOVERY_START) $(call pnr_command,flow/recovery_final.tcl)
 recovery_leakage_command = LEAKAGE_ODB=$(1)/6_final.odb LEAKAGE_SPEF=$(2) LEAKAGE_OUT=$(FLOW_DIR)/reports/leakage_$(3) \
     TIMING_CORNERS='ss ff tt' $(call pnr_command,flow/leakage.tcl)
@@ -69,12 +75,14 @@ recovery-stages:
 	$(call run_stage,6_0_cells,scripts/cell_table.py $(recovery_settings),,$(recovery_cells_command),6_0_cells.tsv)
 	$(call run_stage,6_1_recovery,flow/fast_recovery.tcl flow/recovery_session.tcl $(FUNC_SDC) $(RECOVERY_START)/6_final.def $(recovery_settings),6_0_cells,$(recovery_swap_command),6_1_recovery_swaps.tsv)
 	@cat $(REPORTS_DIR)/6_1_recovery.txt
-	$(call run_stage,6_final,flow/recovery_final.tcl flow/checks.tcl $(flow_common) flow/recovery.mk,6_1_recovery,$(recovery_final_command),6_final.def)
+	$(call run_stage,6_2_recovery_check,flow/recovery_rounds.sh flow/recovery_apply.tcl flow/recovery_verify.tcl flow/recovery_session.tcl $(FUNC_SDC) $(recovery_settings),6_1_recovery,$(recovery_check_command),6_2_clean)
+	@cat $(LOG_DIR)/6_2_recovery_check.log
+	$(call run_stage,6_final,flow/recovery_final.tcl flow/checks.tcl $(flow_common) flow/recovery.mk,6_2_recovery_check,$(recovery_final_command),6_final.def)
 	$(call run_stage,6_report_func,flow/final_report.tcl $(FUNC_SDC) $(flow_common),6_final,MODE=func $(final_report_command),reports/6_report_func.rpt)
 	$(call run_stage,6_gds,flow/merge_gds.py $(settings),6_final,$(merge_gds_command),6_final.gds)
 	$(call run_stage,6_layers,scripts/gds_layers.py $(recovery_settings),6_gds,$(recovery_layers_command),reports/6_layers.txt)
 	$(call run_stage,6_leakage_start,flow/leakage.tcl $(RECOVERY_START)/6_final.def $(flow_common),,$(call recovery_leakage_command,$(RECOVERY_START),$(RECOVERY_START)/6_report_func.spef,start),reports/leakage_start.total.txt)
-	$(call run_stage,6_leakage_final,flow/leakage.tcl $(flow_common),6_1_recovery,$(call recovery_leakage_command,$(FLOW_DIR),$(FLOW_DIR)/6_1_recovery.spef,final),reports/leakage_final.total.txt)
+	$(call run_stage,6_leakage_final,flow/leakage.tcl $(flow_common),6_final,$(call recovery_leakage_command,$(FLOW_DIR),$(FLOW_DIR)/6_1_recovery.spef,final),reports/leakage_final.total.txt)
 	$(PYTHON_EXE) scripts/leakage_table.py --lef $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) \
 	    --before $(RECOVERY_START)/6_final.def $(REPORTS_DIR)/leakage_start --after $(FLOW_DIR)/6_final.def $(REPORTS_DIR)/leakage_final \
 	    --max-uw $(RECOVERY_MAX_LEAKAGE_UW) --out $(REPORTS_DIR)/6_leakage.txt
@@ -114,8 +122,10 @@ recovery-correlation:
 	@mkdir -p $(CORRELATION_DIR)
 	TIMER=flow SLACKS_DIR=$(CORRELATION_DIR) TIMING_CORNERS='ss ff tt' $(call pnr_command,scripts/endpoint_slacks.tcl) \
 	    > $(CORRELATION_DIR)/flow.log 2>&1 || { tail -n 20 $(CORRELATION_DIR)/flow.log; exit 1; }
-	TIMER=stage SLACKS_DIR=$(CORRELATION_DIR) TIMING_CORNERS='$(RECOVERY_CORNERS)' RECOVERY_DEF=$(FLOW_DIR)/6_final.def \
-	    RECOVERY_SPEF=$(CORRELATION_DIR)/stage.spef $(recovery_timer) scripts/endpoint_slacks.tcl \
-	    > $(CORRELATION_DIR)/stage.log 2>&1 || { tail -n 20 $(CORRELATION_DIR)/stage.log; exit 1; }
+	for corner in ss ff; do \
+	    TIMER=stage SLACKS_DIR=$(CORRELATION_DIR) TIMING_CORNERS=$$corner RECOVERY_DEF=$(FLOW_DIR)/6_final.def \
+	        RECOVERY_SPEF=$(CORRELATION_DIR)/stage.spef $(recovery_timer) scripts/endpoint_slacks.tcl \
+	        > $(CORRELATION_DIR)/stage_$$corner.log 2>&1 || { tail -n 20 $(CORRELATION_DIR)/stage_$$corner.log; exit 1; }; \
+	done
 	$(PYTHON) scripts/correlate.py --session flow $(CORRELATION_DIR) --session stage $(CORRELATION_DIR) \
 	    --signoff $(CORRELATION_SIGNOFF) --out $(CORRELATION_DIR)/table.txt

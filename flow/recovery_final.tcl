@@ -9,7 +9,7 @@ set db [ord::get_db]
 # Apply the swaps
 # Each line names an instance, the master it has in the grade and the master of its new Vt. A
 # master that is not the grade's, or a new master of another footprint, stops the stage.
-set list [open $results/6_1_recovery_swaps.tsv]
+set list [open $results/6_2_recovery_swaps.tsv]
 set count 0
 set held_swaps {}
 while {[gets $list line] >= 0} {

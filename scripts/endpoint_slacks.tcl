@@ -20,7 +20,9 @@ if {$timer eq "flow"} {
 }
 
 # Write every endpoint's worst slack
-foreach {side corner} {max ss min ff} {
+# Setup is read at SS and hold at FF, of the corners that the session has.
+set checks [dict filter {ss max ff min} key {*}$corners]
+dict for {corner side} $checks {
     set file $out/${timer}_${side}_${corner}.txt
     puts "endpoint_slacks: writing $file"
     report_checks -path_delay $side -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
@@ -28,19 +30,19 @@ foreach {side corner} {max ss min ff} {
 }
 
 # Write one path of each class
-set registers [all_registers -edge_triggered]
 set classes [list \
     reset_to_port [list -from [get_ports rst_n] -to [all_outputs]] \
     input_port [list -from [get_ports {cmd_* src_* inter_* wb_* res_ready}] -to [all_registers -data_pins]] \
     output_port [list -from [all_registers -clock_pins] -to [all_outputs]] \
     register [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]]
-set file $out/${timer}_paths.rpt
-set handle [open $file w]
-close $handle
+set file $out/${timer}_paths_[join [dict keys $checks] _].rpt
+close [open $file w]
 foreach {name args} $classes {
-    foreach {side corner} {max ss min ff} {
+    dict for {corner side} $checks {
         puts "endpoint_slacks: $name $side $corner"
-        exec echo "=== $name $side $corner" >> $file
+        set handle [open $file a]
+        puts $handle "=== $name $side $corner"
+        close $handle
         report_checks {*}$args -path_delay $side -corner $corner -format full_clock_expanded \
             -fields {slew cap} -digits 1 >> $file
     }
