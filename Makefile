@@ -135,13 +135,13 @@ clock-check:
 
 # Sign-off
 # Release 1.0, its revision 1 ECO, the fast grade and its leakage recovery are rebuilt as their
-# inputs require, the project's own checks of all four run first, and then the sign-off of each, one at a time,
-# because each takes most of the memory. The logs go to files, so that the target can run in
-# the background.
+# inputs require, the project's own checks of all four run first, and then the sign-off of each,
+# one at a time, because each takes most of the memory. The recovered grade, the newest layout,
+# comes first. The logs go to files, so that the target can run in the background.
 SIGNOFF_ARGS ?=
 FAST_DIR = build/fast
-signoff_configs = release_1_0:signoff/currant_msu.toml revision_1:signoff/currant_msu_eco.toml fast_grade:signoff/currant_msu_fast.toml \
-    fast_recovery:signoff/currant_msu_fast_recovery.toml
+signoff_configs = fast_recovery:signoff/currant_msu_fast_recovery.toml release_1_0:signoff/currant_msu.toml \
+    revision_1:signoff/currant_msu_eco.toml fast_grade:signoff/currant_msu_fast.toml
 signoff: gds clock-report scan-shift idle-power xcheck xcheck-netlist views eco-checks fast-checks recovery-checks
 	$(MAKE) --no-print-directory check-final-vt-mix check-final-floorplan
 	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(VIEWS_DIR) $(ECO_DIR)/views $(FAST_DIR)/views $(RECOVERY_DIR)/views"

@@ -53,3 +53,21 @@ currant_msu-fast,setup_slack_ns,0.008164
 currant_msu-fast,synth_cells,66711
 currant_msu-fast,timed_endpoints,59887
 currant_msu-fast,wire_length_um,531904
+currant_msu-fast-recovery,bench_cycles_16x16,174
+currant_msu-fast-recovery,bench_cycles_32x32,655
+currant_msu-fast-recovery,bench_cycles_mixed,441.4
+currant_msu-fast-recovery,bench_idle_end_ns,2830.6
+currant_msu-fast-recovery,bench_idle_start_ns,1162.6
+currant_msu-fast-recovery,bench_neighbor_loop_cycles,7
+currant_msu-fast-recovery,cell_area_um2,11156.5
+currant_msu-fast-recovery,core_area_um2,39452.8
+currant_msu-fast-recovery,die_area_um2,41224.5
+currant_msu-fast-recovery,excepted_endpoints,0
+currant_msu-fast-recovery,exceptions,1
+currant_msu-fast-recovery,hold_slack_ns,0.010847
+currant_msu-fast-recovery,period_ns,0.833
+currant_msu-fast-recovery,power_mw,88.2716
+currant_msu-fast-recovery,setup_slack_ns,0.005141
+currant_msu-fast-recovery,synth_cells,66711
+currant_msu-fast-recovery,timed_endpoints,59887
+currant_msu-fast-recovery,wire_length_um,531904

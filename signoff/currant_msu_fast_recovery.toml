@@ -86,7 +86,7 @@ needs = ["build/fast/6_final.def"]
 [[fault]]
 name = "recovery_metal_changed"
 build = "python3 tests/faults/plant.py move-metal build/fast_recovery/6_final.gds --layer 20/0"
-command = "make recovery-layers"
+command = "make recovery-layers FLOW_DIR=build/fast_recovery"
 says = "gds_layers: FAIL"
 needs = ["build/fast/6_final.gds", "build/fast_recovery/6_final.gds"]
 
