@@ -401,3 +401,100 @@ that closes it.
        that gives ``res_valid`` another corner's arcs fails the item.
      - ``make handoff-test HANDOFF_FAULT=output_corner``, run 15
 
+
+Leakage recovery review
+-----------------------
+
+Release 1.2's fast grade leaks 78.4 uW in its standard cells at TT, five times release 1.0's
+after recovery, because no cell was swapped back after closure. Before a recovery on the
+grade's routed layout, the flow's timing was read against the sign-off's on that layout. Each
+row names the run that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Read with the flow's timer and extraction and the specification's constraints,
+       ``rst_n`` to ``src_ready`` is -26.0 ps at SS where the sign-off reads +8.2 ps (run 17). The flow
+       takes another reference register for the port budgets and times its clock late for the
+       launch and early for the capture without reconvergence credit (33 to 35 ps apart); the
+       sign-off counts one arrival for both.
+     - high
+     - The recovery times and decides in OpenROAD, as the sign-off does, on an extraction
+       equal to the sign-off's, with the constraints read between two reads of the SPEF. The
+       reset paths then read as the sign-off's (0.0 ps apart). The place-and-route tool only
+       applies the swaps.
+     - ``make recovery-correlation``, runs 17 and 18
+   * - J2
+     - The flow's input paths read up to 14 ps better than the sign-off's at SS and its input
+       hold up to 13 ps better at FF, because its reference register is chosen before
+       extraction, so a recovery by the flow's figures would break input paths at sign-off.
+     - high
+     - The stage chooses the reference register on extracted arrivals, with one corner loaded
+       a session, and then reads every input path as the sign-off does (run 17). With SS and
+       FF loaded together it read them 1.2 ps better, which the input floor's 1.3 ps still
+       covers.
+     - ``make recovery-correlation``, run 17; rounds of run 18
+   * - J3
+     - The grade's SLVT cells carry about three quarters of its standard-cell leakage, and many
+       of them, and of its LVT cells, have far more setup slack than their Vt needs.
+     - moderate
+     - SLVT cells go to LVT first and LVT cells to RVT after, from the most slack down, ranked
+       by leakage saved against the delay that each step adds.
+     - run 18
+   * - J4
+     - The stream data's hold pads and the port buffers set the port arcs that the chip times
+       against, so their Vt changes the models.
+     - moderate
+     - They may change Vt under the port floors, and the hand-off test judges the recovered
+       views alone and in a top balanced to release 1.0. The run record lists the port
+       buffers that moved.
+     - ``make handoff-test``, run 18
+   * - J5
+     - A register of another Vt has other clock-to-output, setup and hold times and clock pin
+       capacitance, so the insertion and skew move although the tree is frozen.
+     - low
+     - The clock tree's cells keep their Vt. The clock tree report and the insertion against
+       release 1.0 are taken again on the recovered layout.
+     - ``make clock-report-only``, ``make handoff-test HANDOFF_BALANCE=views``, run 18
+   * - J6
+     - The grade's clock reaches its registers 6.2 ps before release 1.0's at SS, and the
+       balanced top takes that lead off every input's setup, so an input path recovered to
+       +5 ps would read -1.2 ps there.
+     - high
+     - Input paths keep 5 ps plus the 6.2 ps lead plus the 1.3 ps gap, 12.5 ps in the stage.
+     - ``make handoff-test HANDOFF_BALANCE=views``, run 18
+   * - J7
+     - A floor kept in the stage's own reading fails at sign-off by whatever gap remains.
+     - high
+     - Each class's floor is 5 ps plus its gap from run 17, and the comparison is taken again on
+       the recovered layout, whose worst endpoints differ from the grade's.
+     - ``make recovery-correlation``, run 18
+   * - J8
+     - A load set after the SPEF is not timed until the SPEF is read again, so output paths
+       would read about 19 ps optimistic at SS.
+     - moderate
+     - The stage reads the SPEF, the constraints and the SPEF again, as the sign-off does.
+     - ``flow/recovery_session.tcl``, run 17
+   * - J9
+     - Swapping cells but not the fill between them leaves fill and decap of another Vt as
+       implant islands, which the kit's deck does not catch.
+     - moderate
+     - After the swaps, each fill and decap cell takes the Vt of the nearest cell to its left
+       in its row, the flow's own fill rule, which the grade follows at all but 8 of its 97,864
+       fill and decap cells.
+     - ``scripts/vt_swaps.py`` and ``scripts/gds_layers.py``, run 18
+   * - J10
+     - Run 15's 78.36 uW comes from the flow's power report with its layout constraints, which
+       leave ``scan_en`` free; the sign-off's constraints hold it low and could weight states
+       otherwise.
+     - low
+     - The leakage before and after is taken in one session setup, that of run 15's Vt stage,
+       which gives 78.36 uW on the start.
+     - ``flow/leakage.tcl``, run 18

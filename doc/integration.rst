@@ -291,6 +291,30 @@ that you see.
   gives the figures). The grid that the chip's M8 must feed is the same 40 um pitch.
 - The ports, packets, reset behaviour and revision field are revision 1's.
 
+Recovered fast grade
+--------------------
+
+The recovered grade is the fast grade with the threshold voltage of standard cells swapped back
+where timing allows (run 18). It is signed off on its own and not yet part of a release. Its
+views are in ``views/fast_recovery``, with the netlist and SPEF in ``build/fast_recovery/views``.
+
+What changes for the chip against the fast grade:
+
+- The timing models. Use ``views/fast_recovery`` at 833 ps. Their arcs differ from the grade's
+  because the port buffers moved to higher Vt (of the 232 input buffers 226 are RVT, 5 LVT, 1
+  SLVT; of the 77 output buffers 72 RVT, 1 LVT, 4 SLVT; the grade's were all SLVT), and so did
+  the stream data's hold pads. Every item of the hand-off test passes, alone and in a top
+  balanced to release 1.0, where every port path keeps at least +12.8 ps at SS.
+- Leakage and power. The standard cells leak 27.83 uW at TT instead of 78.36 uW; the workload
+  draws 88.27 mW at TT (the grade 88.58 mW), and idle power is 6.9% of it.
+- The masks. Only the Vt implant layers differ from the grade's GDS (97/0 and 98/0); every
+  other layer, metal and via is the grade's.
+
+What does not change: the outline, the ports, the signal pins, their order and the abstract's
+metal obstructions (the LEF differs only in its implant obstructions); the supply pins; the
+clock tree, whose mean register arrival stays within -6.2, -1.4 and +2.3 ps of release 1.0's at
+SS, TT and FF; the SDCs and the scan description, which are the grade's byte for byte.
+
 Modes and constraints
 ---------------------
 

@@ -293,3 +293,68 @@ grid. The drop along the straps scales with their resistance, so half again as m
 it to about two thirds. The grade's final layout read at most 2.43% (17.0 mV) on ``VDD`` over
 six offsets of the chip's rows (runs 14 and 15).
 
+
+Leakage recovery of the fast grade
+----------------------------------
+
+The recovered grade is release 1.2's fast grade with the threshold voltage of standard cells
+swapped back where timing allows. Every cell keeps its function, drive, footprint and place, and
+every wire stays, so a part with it needs new Vt implant masks only (97/0 for SLVT and 98/0 for
+LVT in the kit's GDS). ``make fast-recovery`` checks that the start is release 1.2's grade DEF
+and writes the recovered layout into ``build/fast_recovery/``. Its settings are in
+``flow/recovery.mk``.
+
+The flow's own timing can't steer the swaps, because it reads the grade's port paths up to
+37 ps and its register paths up to 30 ps apart from the sign-off (run 17). The stage times
+the layout as the sign-off does: OpenROAD, its extraction of the DEF, the specification's
+constraints with the reset at 200 ps and no port margin, read between two reads of the SPEF.
+With one corner loaded a session, as the sign-off loads them, it reads every endpoint as the
+sign-off does (run 17). With SS and FF loaded together it read the ports up to 1.2 ps apart and
+some hold paths at FF up to 9 ps apart, so every session of the stage loads one corner.
+
+.. list-table:: Floors of the recovery, setup at SS unless named
+   :header-rows: 1
+
+   * - Path class
+     - Floor
+     - Made of
+   * - register to register, reset and output ports
+     - 5.1 ps
+     - 5 ps, plus 0.1 ps because the stage reads these classes as the sign-off or worse
+   * - input ports
+     - 12.5 ps
+     - 5 ps, the grade's 6.2 ps clock lead over release 1.0, which a top balanced to
+       release 1.0 takes off every input, and the stage's 1.3 ps gap
+   * - hold at FF, every path
+     - 6.1 ps
+     - the grade's goal of 6 ps for flat chip timing, plus 0.1 ps
+
+SLVT cells go to LVT first, and LVT cells, those just moved among them, to RVT after. Each step
+works in bands of setup slack from the most down (400, 200, 100, 60, 40, 25, 15 ps and the
+floor). A band takes every cell whose slack, less twice the delay that the step adds to it at
+SS, stays above the band's bottom, ranked by leakage saved against that delay, and swaps it at
+once. Where a path of any class then falls under its floor, the band's cells on that path or
+loading its nets go back and keep their Vt. The clock tree's cells and the spare cells keep
+their Vt. Port buffers and the stream data's hold pads may change under the port floors, and
+the hand-off test judges the resulting views.
+
+The swaps are chosen in a session with SS alone loaded, so hold at FF is not read while they
+are chosen. The timer also maps a swapped cell's timing arcs by position, and some swapped cells
+read faster than they are: a full adder taken from LVT to RVT read its CON to SN arc at 22.1 ps
+after the swap and at 33.2 ps in a session that read the swapped layout from its DEF, as the
+sign-off does (run 18). The swaps are therefore checked in rounds (``flow/recovery_rounds.sh``).
+Each round writes the grade's DEF with the swaps that stand, reads it in two fresh sessions side
+by side, one at SS and one at FF, finds every setup path under its floor at SS and every hold
+path under 6.1 ps at FF, and takes the swapped cells on those paths, and those loading their
+nets, back to the grade's Vt. The rounds end when no path is under a floor, and the stage fails
+if that takes more than eight. A cell taken back is faster again, which can shorten a hold path
+as it mends a setup path, so every round reads both corners again.
+
+After the swaps each fill and decap cell takes the Vt of the nearest cell to its left in its
+row, which is the rule the flow's fill follows, so no implant island is left between cells.
+
+Where the low-Vt cells stay. On the grade the recovery took 12,895 logic cells to a higher Vt
+and left 1,005 SLVT and 11,841 LVT cells (run 18). They stay on the register paths that bind
+the floor, in the predictor's products, the lanes' group sums and the rank's products, whose
+worst endpoints read +5.1 to +5.2 ps at sign-off, so each of those units keeps 2.5 to 3.9 uW of
+its leakage. The clock tree (2.49 uW) keeps its Vt because it is frozen.

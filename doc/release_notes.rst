@@ -1,6 +1,16 @@
 Currant-MSU release notes
 =========================
 
+Release 1.3 (in preparation)
+----------------------------
+
+Release 1.3 is to add the recovered fast grade (run 18) to release 1.2: the grade's routed
+layout with Vt swaps only, 27.83 uW of standard-cell leakage at TT against 78.36 uW, which needs
+new Vt implant masks only. It is not released: the clean-checkout ``make signoff`` of the four
+configurations under ``--release`` has not run. The integration notes list what changes for the
+chip (the timing models, leakage and idle power, the implant masks) and what does not (the LEF's
+pins and metal, the pins' order, the clock insertion).
+
 Release 1.2
 -----------
 

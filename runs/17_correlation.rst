@@ -9,14 +9,18 @@ timed endpoint by endpoint in function mode, setup at SS and hold at FF, by thre
 * the flow, as its final report reads the layout: the place-and-route tool with SS, FF and TT
   loaded, the constraints read before its own extraction (``TIMER=flow`` in
   ``scripts/endpoint_slacks.tcl``);
-* the session of the leakage recovery stage, ``flow/recovery_session.tcl``, in OpenROAD with SS
-  and FF loaded, on the DEF, its own extraction with the platform's via resistances, and the
-  specification's constraints read between two reads of the SPEF (``TIMER=stage``).
+* the session of the leakage recovery stage, ``flow/recovery_session.tcl``, in OpenROAD on the
+  DEF, its own extraction with the platform's via resistances, and the specification's
+  constraints read between two reads of the SPEF (``TIMER=stage``), once with SS and FF loaded
+  together and once with one corner a session, as the sign-off has it.
 
 Each endpoint is put in a class by the sign-off's start point of its worst path.
 ``make recovery-correlation FLOW_DIR=build/fast`` reruns the comparison, and
 ``scripts/correlate.py`` writes the table below (gap is the timer's slack less the sign-off's,
-in ps; negative reads worse than the sign-off).
+in ps; negative reads worse than the sign-off). The stage rows are those of one session with SS
+and FF together (``scripts/endpoint_slacks.tcl`` with ``TIMING_CORNERS='ss ff'``).
+``make recovery-correlation`` runs the stage one corner a session, and there every class agrees
+with the sign-off to 0.0 ps, setup and hold.
 
 .. code-block:: text
 
@@ -93,13 +97,15 @@ the sign-off's byte for byte but for the date line. The place-and-route tool the
 stage's swaps to its own database and writes the layout, so the earlier stages and the three
 released layouts are unchanged.
 
-Two gaps remain in the stage's session, both because it loads SS and FF together where the
-sign-off loads one corner a run:
+With one corner loaded, the stage reads every endpoint as the sign-off does, setup at SS and
+hold at FF, so the swaps are chosen in a session of SS alone and the rounds that check the
+swapped layout run one session a corner (run 18). Two gaps appear when SS and FF are loaded
+together:
 
 * Port paths read 1.1 to 1.2 ps apart, because the budgets' reference register is the one
   nearest the mean at both corners, not at each alone. Input setup reads 1.2 ps better than
-  the sign-off, so the stage's input floor carries 1.3 ps on top. Output and reset setup read
-  1.2 ps worse, which only adds margin.
+  the sign-off, so the input floor carries 1.3 ps on top. Output and reset setup read 1.2 ps
+  worse, which only adds margin.
 * Hold at FF agrees within 1.1 ps at every endpoint under 60 ps of hold (20,997 endpoints).
   Above that, up to 9.0 ps apart (``u_neighbor.dc_part_q[79]``, 67.7 ps in the sign-off),
   because the FF library's XOR and XNOR cells have timing groups that the SS cells they are

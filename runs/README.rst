@@ -162,9 +162,28 @@ DRC counts the router checker's markers on the final layout.
      - 0
      - 11,156
 
-``signoff.csv`` holds the main figures of the three layouts, written by the sign-off command with
+   * - `17_correlation <17_correlation.rst>`_
+     - the flow's and the recovery stage's timing against the sign-off's, endpoint by endpoint, on the fast grade
+     - +8.2
+     - 0.0
+     - +8.4
+     - 0
+     - 0
+     - 11,156
+
+   * - `18_leakage_recovery <18_leakage_recovery.rst>`_
+     - the fast grade's leakage recovery, Vt swaps only: 27.83 uW at TT against 78.36 uW
+     - +5.1
+     - 0.0
+     - +10.8
+     - 0
+     - 0
+     - 11,156
+
+``signoff.csv`` holds the main figures of the four layouts, written by the sign-off command with
 ``--record``: release 1.0's rows (``currant_msu``) in run 09, revision 1's
-(``currant_msu-eco``) in run 10 and the fast grade's (``currant_msu-fast``) in run 15. Later runs
+(``currant_msu-eco``) in run 10 the fast grade's (``currant_msu-fast``) in run 15 and the recovered grade's
+(``currant_msu-fast-recovery``) in run 18. Later runs
 are compared with it. Rows 12 and 13 give the flow's own figures at 833 ps, which read the
 reset's port paths about 34 ps worse than the sign-off. The area of rows 12 to 14 is summed over
 the final netlist's cells from their LEF sizes, taps and spare cells in, fill and decap out;

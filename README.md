@@ -22,7 +22,7 @@ revision 1 with its three ECO cells and nine changed nets marked.
 | [doc/interface.rst](doc/interface.rst) | ports, packets, ordering, reset and timing rules |
 | [doc/integration.rst](doc/integration.rst) | how to place, connect and constrain the block |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the runs that show them |
-| [doc/release_notes.rst](doc/release_notes.rst) | what releases 1.0 and 1.1 contain, their known limits, how to rebuild them |
+| [doc/release_notes.rst](doc/release_notes.rst) | what releases 1.0 to 1.2 contain, release 1.3 in preparation, their known limits, how to rebuild them |
 | [runs/README.rst](runs/README.rst) | the flow runs and what each decided |
 | [tests/cases/README.rst](tests/cases/README.rst) | the generated test cases |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which step each runs |
@@ -142,6 +142,43 @@ Open:
   hand-off test's 5 ps. It rests on where the tree builder puts the root buffer (about 60 um
   from the clock pin), which the flow does not set; run 15 shows the builds that moved it.
 
+### Recovered fast grade
+
+The recovered grade is release 1.2's fast grade with the threshold voltage of standard cells
+swapped back where timing allows, on the grade's routed layout: no cell moves and no wire
+changes, so a part with it needs new Vt implant masks only. `make fast-recovery` writes it into
+`build/fast_recovery/`, and `signoff/currant_msu_fast_recovery.toml` signs it off, with the
+grade's layout as its frozen start. The plan's section on the leakage recovery gives the
+method; [doc/layout_fast_vt.png](doc/layout_fast_vt.png) shows the grade and the recovered
+grade by Vt. Figures from run 18 (layout of commit `a42e1f3`, views and sign-off figures of
+`a5100dc`), beside the grade's from run 15. It is not released yet (see Open below).
+
+| Target | Limit | Recovered grade | Fast grade | Run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 32 passed, `signoff/currant_msu_fast_recovery.toml` | PASS (run 15) | run 18 |
+| setup, `func`, SS | at least +5 ps at sign-off | +5.1 ps (TT +39.7, FF +52.9), TNS 0 | +8.2 ps | sign-off, run 18 |
+| hold, `func` | at least +6 ps at FF, every corner met | +10.8 ps at FF (TT +18.4, SS +30.9) | +8.4 ps | sign-off, run 18 |
+| `shift` | setup and hold met at SS and FF | +5,791.0 ps setup at SS, +10.8 ps hold at FF | +5,793.4, +8.4 ps | sign-off, run 18 |
+| port paths in a top balanced to release 1.0 | at least +5 ps | least +12.8 ps (`scan_out[5]`), inputs +14.2 ps (`cmd_valid`) | | `make handoff-test HANDOFF_BALANCE=views`, run 18 |
+| leakage, TT, standard cells | at most 39.2 uW | 27.83 uW (RVT 6.94, LVT 10.95, SLVT 9.93) | 78.36 uW (6.12, 14.20, 58.04) | `make recovery-stages`, run 18 |
+| what changes | Vt only | 12,895 logic cells (7,454 LVT to RVT, 3,345 SLVT to RVT, 2,096 SLVT to LVT) and 12,137 fill and decap cells; 0 cells added, removed or moved, 0 nets rerouted | | sign-off `frozen`, `goals`, run 18 |
+| masks | only the Vt implant layers differ | only 97/0 and 98/0 differ of 39 GDS layers | | `make recovery-layers`, run 18 |
+| clock insertion | within 10 ps of release 1.0's | -6.2, -1.4, +2.3 ps at SS, TT, FF | the same | `make handoff-test HANDOFF_BALANCE=views`, run 18 |
+| Vt mix | SLVT at most 28% every stage, RVT at least 35% | RVT 83.3%, LVT 15.4%, SLVT 1.3% | 69.2%, 22.4%, 8.4% | `make check-final-vt-mix`, run 18 |
+| idle power, TT | at most 15% of workload | 6.9% (2.786 against 40.566 mW) | 7.0% | `make idle-power`, run 18 |
+| power, TT, workload | reported | 88.27 mW | 88.58 mW | sign-off, run 18 |
+| static IR drop | at most 3% a rail at the worst of six offsets | passes at the sign-off's offset (24 um, the grade's worst); the six offsets not run | 2.43% VDD | sign-off `ir`, run 18 |
+| hand-off views | read by a chip top at 833 ps, SS, TT and FF | 159 of 159 items; 162 of 162 balanced to release 1.0 | the same counts | `make handoff-test`, run 18 |
+| abstract | the grade's | size, 349 signal pins and metal obstructions the same; implant obstructions differ | | `make lef-pins`, run 18 |
+| throughput | the locked goals | 655, 174, 7 cycles | the same | sign-off `bench`, run 18 |
+
+Open for the recovered grade:
+
+- Release 1.3 (a clean-checkout `make signoff THREADS=4 SIGNOFF_ARGS=--release` of all four
+  configurations) has not run; the recovered grade is signed off on its own only.
+- `make ir-offsets` on the recovered layout (six offsets) and `make recovery-correlation` on it
+  were not run (run 18 says what stands in).
+
 ## Running it
 
 You need GNU make, Python 3 with pytest, the ASAP7 platform of
@@ -171,10 +208,12 @@ Make `build/` a link to a roomy folder first, for example
 | `make eco-checks` | revision 1's views and the project's own checks of its layout |
 | `make ir-offsets` | the sign-off's IR check with the chip's M8 rows at six offsets (about 30 minutes, 30 GB); `GRADE=fast` for the fast grade |
 | `make fast` | release 1.0's layout, then the fast grade: revision 1's sources at 833 ps on release 1.0's outline and pins, into `build/fast/` |
+| `make fast-recovery` | the fast grade, then its leakage recovery: checks the grade DEF's sha256, swaps Vt by slack at SS, checks the swaps in rounds at SS and FF, and writes `build/fast_recovery/` |
+| `make recovery-checks` | the recovered grade's views and the project's own checks of it; `make recovery-layers FLOW_DIR=build/fast_recovery` compares its GDS with the grade's layer by layer; `make recovery-correlation` reads the flow's and the stage's endpoint slacks against the sign-off's |
 | `make fast-checks` | the fast grade's views and the project's own checks of it, including `make vt-mix-stages` and `make lef-pins` |
 | `make path-groups` | failing setup endpoints of a stage at SS, grouped by start and end unit (`PATHS_STAGE`, `PATHS_PARASITICS`, `PATHS_DETAIL`) |
 | `make mutant-proof`, `make mutant-proof-decoder`, `make mutant-proof-pair` | try to prove the surviving mutant equivalent on the unit, the decoder alone and the decoder with its reader (none succeeds, see Status) |
-| `make signoff` | every stage to GDS for release 1.0, revision 1 and the fast grade, their views, the project's own checks and the hand-off tests, then `signoff run` on `signoff/currant_msu.toml`, `signoff/currant_msu_eco.toml` and `signoff/currant_msu_fast.toml`, one after the other (logs `signoff_release_1_0.log`, `signoff_revision_1.log` and `signoff_fast_grade.log` in `build/flow/logs/`); add `SIGNOFF_ARGS=--release` for the release bars, which compare the figures with `runs/signoff.csv`; after a change that moves them, renew that file first with a run of its own under `--record` |
+| `make signoff` | every stage to GDS for release 1.0, revision 1, the fast grade and the recovered grade, their views, the project's own checks and the hand-off tests, then `signoff run` on `signoff/currant_msu_fast_recovery.toml`, `signoff/currant_msu.toml`, `signoff/currant_msu_eco.toml` and `signoff/currant_msu_fast.toml`, one after the other (logs `signoff_fast_recovery.log`, `signoff_release_1_0.log`, `signoff_revision_1.log` and `signoff_fast_grade.log` in `build/flow/logs/`); add `SIGNOFF_ARGS=--release` for the release bars, which compare the figures with `runs/signoff.csv`; after a change that moves them, renew that file first with a run of its own under `--record` |
 | `python3 -m model.gen_cases` | regenerates the test cases in `tests/cases/` from the reference model |
 
 A stage of the flow runs again only when the content of its inputs changes. Keep `THREADS=4`:
@@ -223,6 +262,9 @@ Closed:
   clock tree and port paths planned in the plan's fast grade section, the fast grade
   review's findings H1 to H9 each with its fix, and views that pass every item of the
   hand-off test, alone and in a top balanced to release 1.0.
+- The leakage recovery of the fast grade (run 18): 27.83 uW at TT against 78.36 uW, a Vt-only
+  change with SIGNOFF PASS in its own configuration (32 passed), with the correlation of the flow's timing
+  against the sign-off's (run 17) and the review's findings J1 to J10.
 - The release 1.0 review's findings G1 to G6: the flow SDC's `scan_en` comment, TT in
   the hand-off test, the layout picture by unit, a bench case where the freed buffer
   half binds the header bound (caught by a late-freeing mutant), the proofs of
@@ -230,6 +272,8 @@ Closed:
 
 Open:
 
+- Release 1.3 with the recovered grade has not been built from a clean checkout, and the
+  recovered grade's six IR offsets were not run (see the recovered grade's section).
 - Mutant 108 of release 1.0's draw survives: a block command taken into slot 1 also
   writes its `have_left` bit into slot 0 of the decoder. It is argued to change no
   output, but no proof shows it: on the unit the proof is undecided, the decoder alone
