@@ -286,13 +286,56 @@ What failed on the way
   wants the last one.
 * The sign-off's planted metal fault (above).
 
-Not run on this layout
-~~~~~~~~~~~~~~~~~~~~~~
+IR drop and correlation on the recovered layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``make ir-offsets`` on the recovered grade (six offsets, about 30 GB, alone). The sign-off's
-  ``ir`` check passed at its configured feed offset, the grade's worst (24 um). The grid is the
-  grade's and the workload power fell from 88.58 to 88.27 mW, but the six offsets were not run.
-* ``make recovery-correlation`` on the recovered layout (the flow's and the stage's endpoint
-  slacks against the sign-off's). The stage's rounds read in one-corner sessions, which run 17
-  found equal to the sign-off at every endpoint, and the recovered layout's sign-off reads
-  +5.141 ps where the last round read +5.1 ps; the endpoint-by-endpoint table was not made.
+``make ir-offsets GRADE=fast FLOW_DIR=build/fast_recovery IR_CONFIG=signoff/currant_msu_fast_recovery.toml``
+ran with the default four offsets, not run 15's six (``IR_OFFSETS=0,4,8,16,24,32``)::
+
+    offset_um  VDD_pct  VSS_pct  check  worst VDD point
+          0.0     0.98     0.70  pass   u_src_buf.u_ram0.u_macro (10.52, 152.784)
+         10.0     1.01     1.84  pass   u_inter_buf.u_ram0.u_macro (10.52, 127.152)
+         20.0     0.76     0.93  pass   clkbuf_2_2__f__012644_ (199.584, 96.93)
+         30.0     1.98     1.05  pass   u_src_buf.u_ram0.u_macro (10.52, 152.784)
+    ir_offsets: worst drop 1.98% at offset 30 um
+
+The six offsets of run 15 were started after it; see below for their result.
+
+``make recovery-correlation GRADE=fast FLOW_DIR=build/fast_recovery`` on the recovered layout,
+against this run's sign-off (``build/correlation_recovery/table.txt``), gap in ps:
+
+.. code-block:: text
+
+   setup at SS: 24193 endpoints in the sign-off
+   class                  timer    ends    worst  sign-off  mean gap  largest gap
+   reset to port          flow        5    -27.9       8.1     -36.4        -37.3
+   reset to register      flow       13     -7.2      17.0     -21.8        -29.7
+   input port             flow      612     -9.2      12.5     -14.9        -26.2
+   output port            flow       72      5.3      29.9     -21.6        -26.6
+   register, 200 worst    flow      200    -21.4       5.1     -10.2        -27.8
+   register, all          flow    23491    -21.4       5.1      -6.9        -30.0
+   reset to port          stage       5      8.1       8.1      +0.0         +0.0
+   reset to register      stage      13     17.0      17.0      -0.0         -0.0
+   input port             stage     612     12.5      12.5      -0.0         +0.0
+   output port            stage      72     29.9      29.9      -0.0         -0.0
+   register, 200 worst    stage     200      5.1       5.1      -0.0         -0.0
+   register, all          stage   23491      5.1       5.1      +0.0         +0.0
+
+   hold at FF: 24193 endpoints in the sign-off
+   reset to port          flow        5     10.7      32.4     -22.9        -24.8
+   reset to register      flow        1     41.6      31.5     +10.1        +10.1
+   input port             flow      463     22.4      11.5      +8.5        +12.9
+   output port            flow       72     36.9      64.1     -27.1        -30.2
+   register, 200 worst    flow      200     11.1      10.8      +0.5         +1.8
+   register, all          flow    23652     11.1      10.8      -0.2        -13.9
+   reset to port          stage       5     32.4      32.4      +0.0         +0.0
+   reset to register      stage       1     31.5      31.5      +0.0         +0.0
+   input port             stage     463     11.5      11.5      +0.0         -0.0
+   output port            stage      72     64.1      64.1      -0.0         +0.0
+   register, 200 worst    stage     200     10.8      10.8      +0.0         +0.0
+   register, all          stage   23652     10.8      10.8      -0.0         -0.0
+
+The stage, one corner a session, reads every endpoint of the recovered layout as the sign-off
+does, the 200 worst register endpoints (now at the floor) included. The flow's timer stays
+up to 37 ps apart, as on the grade (run 17), and its input paths now read 26 ps worse at most:
+a recovery steered by it would have stopped far short.
