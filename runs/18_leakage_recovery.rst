@@ -339,3 +339,11 @@ The stage, one corner a session, reads every endpoint of the recovered layout as
 does, the 200 worst register endpoints (now at the floor) included. The flow's timer stays
 up to 37 ps apart, as on the grade (run 17), and its input paths now read 26 ps worse at most:
 a recovery steered by it would have stopped far short.
+
+Not done
+~~~~~~~~
+
+* Release 1.3: the clean-checkout ``make signoff THREADS=4 SIGNOFF_ARGS=--release`` of the four
+  configurations has not run, so the recovered grade is signed off on its own only.
+* Release 1.0's, revision 1's and the grade's sign-offs were not run again on this machine;
+  ``make fast`` and ``make eco-rev1`` rebuilt their DEFs and GDS to the released sha256.
