@@ -299,7 +299,17 @@ ran with the default four offsets, not run 15's six (``IR_OFFSETS=0,4,8,16,24,32
          30.0     1.98     1.05  pass   u_src_buf.u_ram0.u_macro (10.52, 152.784)
     ir_offsets: worst drop 1.98% at offset 30 um
 
-The six offsets of run 15 were started after it; see below for their result.
+Then at run 15's six offsets (``IR_OFFSETS=0,4,8,16,24,32``), the same figures as the grade's
+to the hundredth::
+
+    offset_um  VDD_pct  VSS_pct  check  worst VDD point
+          0.0     0.98     0.70  pass   u_src_buf.u_ram0.u_macro (10.52, 152.784)
+          4.0     1.05     2.22  pass   u_inter_buf.u_ram0.u_macro (10.52, 127.152)
+          8.0     1.05     1.95  pass   u_inter_buf.u_ram0.u_macro (10.52, 127.152)
+         16.0     0.76     1.34  pass   clkbuf_2_2__f__012644_ (199.584, 96.93)
+         24.0     2.43     0.97  pass   u_src_buf.u_ram0.u_macro (10.52, 152.784)
+         32.0     1.78     1.03  pass   u_src_buf.u_ram0.u_macro (10.52, 152.784)
+    ir_offsets: worst drop 2.43% at offset 24 um
 
 ``make recovery-correlation GRADE=fast FLOW_DIR=build/fast_recovery`` on the recovered layout,
 against this run's sign-off (``build/correlation_recovery/table.txt``), gap in ps:

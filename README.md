@@ -167,7 +167,7 @@ grade by Vt. Figures from run 18 (layout of commit `a42e1f3`, views and sign-off
 | Vt mix | SLVT at most 28% every stage, RVT at least 35% | RVT 83.3%, LVT 15.4%, SLVT 1.3% | 69.2%, 22.4%, 8.4% | `make check-final-vt-mix`, run 18 |
 | idle power, TT | at most 15% of workload | 6.9% (2.786 against 40.566 mW) | 7.0% | `make idle-power`, run 18 |
 | power, TT, workload | reported | 88.27 mW | 88.58 mW | sign-off, run 18 |
-| static IR drop | at most 3% a rail at the worst of six offsets | 1.98% VDD at the worst of four offsets (30 um); the sign-off's offset passes | 2.43% VDD (six offsets) | `make ir-offsets`, sign-off `ir`, run 18 |
+| static IR drop | at most 3% a rail at the worst of six offsets | VDD 2.43% at the worst of six offsets (24 um), VSS at most 2.22% | 2.43% VDD | `make ir-offsets`, sign-off `ir`, run 18 |
 | hand-off views | read by a chip top at 833 ps, SS, TT and FF | 159 of 159 items; 162 of 162 balanced to release 1.0 | the same counts | `make handoff-test`, run 18 |
 | abstract | the grade's | size, 349 signal pins and metal obstructions the same; implant obstructions differ | | `make lef-pins`, run 18 |
 | throughput | the locked goals | 655, 174, 7 cycles | the same | sign-off `bench`, run 18 |
@@ -176,8 +176,6 @@ Open for the recovered grade:
 
 - Release 1.3 (a clean-checkout `make signoff THREADS=4 SIGNOFF_ARGS=--release` of all four
   configurations) has not run; the recovered grade is signed off on its own only.
-- `make ir-offsets` on the recovered layout ran at four offsets; run 15's six offsets are
-  in run 18 only if that run finished.
 
 ## Running it
 
