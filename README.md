@@ -270,8 +270,8 @@ Closed:
 
 Open:
 
-- Release 1.3 with the recovered grade has not been built from a clean checkout, and the
-  recovered grade's six IR offsets were not run (see the recovered grade's section).
+- Release 1.3 with the recovered grade has not been built from a clean checkout (see the
+  recovered grade's section).
 - Mutant 108 of release 1.0's draw survives: a block command taken into slot 1 also
   writes its `have_left` bit into slot 0 of the decoder. It is argued to change no
   output, but no proof shows it: on the unit the proof is undecided, the decoder alone
