@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/mutant_proof.mk
 -include tools/sim.mk
 include scripts/checks.mk
+include scripts/formal.mk
 include flow/views.mk
 include flow/eco.mk
 include flow/recovery.mk
@@ -255,7 +256,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 test:
 	$(PYTHON) -m pytest -q tests
 
-ci: test xcheck ci-flow equiv check-floorplan handoff-test
+ci: test xcheck mutant-hazard ci-flow equiv check-floorplan handoff-test
 	signoff run signoff/currant_msu.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
 	signoff run signoff/currant_msu.toml --early $(FLOW_DIR)/3_3_detail_place.def --out build/signoff_early
 	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_3_detail_place.def

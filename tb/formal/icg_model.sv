@@ -1,0 +1,21 @@
+// Behavioral model of the kit's integrated clock gate for the formal proofs
+// A latch that is open while CLK is low holds ENA or SE, and GCLK is CLK gated by it.
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
