@@ -301,9 +301,13 @@ metal-only revision 1. Each row names the run that closes it.
        so it cannot be proved there. The decoder with the neighbor registers
        differs after 35 s only for an input sequence that the unit never
        produces (a release with no block owned). With the sequencer, skids and
-       reset added, the proof is undecided after 1,352 s. The mutant stays a
-       listed survivor.
-     - ``make mutant-proof-decoder``, ``make mutant-proof-pair``, run 10
+       reset added, the proof is undecided after 1,352 s. A property proof on
+       the whole unit then shows that the neighbor, the one reader of the
+       mutated register, never copies it while it may differ; a control patch
+       fails the same proof. The mutant changes no output in function mode
+       from a reset.
+     - ``make mutant-proof-decoder``, ``make mutant-proof-pair``, run 10;
+       ``make mutant-hazard``
    * - G6
      - The GDS carries the date of its writing, so no rebuild reproduces the
        release record's GDS sha256.

@@ -180,7 +180,7 @@ Open for the recovered grade:
 ## Running it
 
 You need GNU make, Python 3 with pytest, the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, bc,
+OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Yosys with read_slang, SymbiYosys, bc,
 pngquant and the `signoff` command of the machine, which is the project's
 sign-off. The synthesis, place-and-route, simulation and equivalence tools,
 and how each is called, are listed in [tools/README.rst](tools/README.rst).
@@ -190,7 +190,7 @@ Make `build/` a link to a roomy folder first, for example
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and script tests, the four-state check, the flow through placement with its checks, the equivalence proof, the sign-off function checks (lock, design, bench, coverage, mutants), the early sign-off of the placed layout, the scan shift on the placed netlist and the hand-off test of the committed views (about 14 minutes) |
+| `make ci` | the test command: model and script tests, the four-state check, the mutant 108 hazard proof, the flow through placement with its checks, the equivalence proof, the sign-off function checks (lock, design, bench, coverage, mutants), the early sign-off of the placed layout, the scan shift on the placed netlist and the hand-off test of the committed views (about 14 minutes) |
 | `bash .ci/run` | installs what `make ci` needs and runs it, as CI does |
 | `make test` | the model and script tests (`pytest tests`) |
 | `make bench`, `make bench-verilator` | every testbench run in the simulator or in Verilator |
@@ -210,7 +210,8 @@ Make `build/` a link to a roomy folder first, for example
 | `make recovery-checks` | the recovered grade's views and the project's own checks of it; `make recovery-layers FLOW_DIR=build/fast_recovery` compares its GDS with the grade's layer by layer; `make recovery-correlation` reads the flow's and the stage's endpoint slacks against the sign-off's |
 | `make fast-checks` | the fast grade's views and the project's own checks of it, including `make vt-mix-stages` and `make lef-pins` |
 | `make path-groups` | failing setup endpoints of a stage at SS, grouped by start and end unit (`PATHS_STAGE`, `PATHS_PARASITICS`, `PATHS_DETAIL`) |
-| `make mutant-proof`, `make mutant-proof-decoder`, `make mutant-proof-pair` | try to prove the surviving mutant equivalent on the unit, the decoder alone and the decoder with its reader (none succeeds, see Status) |
+| `make mutant-proof`, `make mutant-proof-decoder`, `make mutant-proof-pair` | try to prove the surviving mutant equivalent on the unit, the decoder alone and the decoder with its reader (none succeeds) |
+| `make mutant-hazard` | proves in SymbiYosys that the register that mutant 108 changes is never read while it may differ, covers the case, and checks that a control patch fails the proof (about 10 s) |
 | `make signoff` | every stage to GDS for release 1.0, revision 1, the fast grade and the recovered grade, their views, the project's own checks and the hand-off tests, then `signoff run` on `signoff/currant_msu_fast_recovery.toml`, `signoff/currant_msu.toml`, `signoff/currant_msu_eco.toml` and `signoff/currant_msu_fast.toml`, one after the other (logs `signoff_fast_recovery.log`, `signoff_release_1_0.log`, `signoff_revision_1.log` and `signoff_fast_grade.log` in `build/flow/logs/`); add `SIGNOFF_ARGS=--release` for the release bars, which compare the figures with `runs/signoff.csv`; after a change that moves them, renew that file first with a run of its own under `--record` |
 | `python3 -m model.gen_cases` | regenerates the test cases in `tests/cases/` from the reference model |
 
@@ -267,17 +268,17 @@ Closed:
   the hand-off test, the layout picture by unit, a bench case where the freed buffer
   half binds the header bound (caught by a late-freeing mutant), the proofs of
   mutant 108 on smaller parts, and a GDS without time stamps.
+- Mutant 108 of release 1.0's draw (a block command taken into slot 1 also writes its
+  `have_left` bit into slot 0 of the decoder) is shown to change no output in function mode
+  from a reset: `make mutant-hazard` proves on the whole unit that the neighbor, the one reader
+  of that register, never copies it while it may differ, and a control patch fails the same
+  proof (see the test cases' README). The equivalence proofs on the unit and on its parts stay
+  undecided or end on input sequences that the unit cannot produce.
 
 Open:
 
 - Release 1.3 with the recovered grade has not been built from a clean checkout (see the
   recovered grade's section).
-- Mutant 108 of release 1.0's draw survives: a block command taken into slot 1 also
-  writes its `have_left` bit into slot 0 of the decoder. It is argued to change no
-  output, but no proof shows it: on the unit the proof is undecided, the decoder alone
-  differs at its own output, and the decoder with the neighbor registers differs only
-  for a release with no block owned, which the unit never produces (see the test cases'
-  README). The mutant bars are met.
 - The sign-off `rtl` check leaves about 1,280 lane registers (`u_lane*.blend_q`) to
   20,000 random cycles instead of a proof, as its own note says.
 - The IR margin is 0.13 points at the worst feed offset, for the assumed chip grid
