@@ -295,8 +295,9 @@ Recovered fast grade
 --------------------
 
 The recovered grade is the fast grade with the threshold voltage of standard cells swapped back
-where timing allows (run 18). It is signed off on its own and not yet part of a release. Its
-views are in ``views/fast_recovery``, with the netlist and SPEF in ``build/fast_recovery/views``.
+where timing allows (run 18). It is part of release 1.3, signed off with the other three
+layouts in run 19. Its views are in ``views/fast_recovery``, with the netlist and SPEF in
+``build/fast_recovery/views``.
 
 What changes for the chip against the fast grade:
 

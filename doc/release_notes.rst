@@ -1,15 +1,53 @@
 Currant-MSU release notes
 =========================
 
-Release 1.3 (in preparation)
-----------------------------
+Release 1.3
+-----------
 
-Release 1.3 is to add the recovered fast grade (run 18) to release 1.2: the grade's routed
-layout with Vt swaps only, 27.83 uW of standard-cell leakage at TT against 78.36 uW, which needs
-new Vt implant masks only. It is not released: the clean-checkout ``make signoff`` of the four
-configurations under ``--release`` has not run. The integration notes list what changes for the
-chip (the timing models, leakage and idle power, the implant masks) and what does not (the LEF's
-pins and metal, the pins' order, the clock insertion).
+Release 1.3 adds the recovered fast grade to release 1.2: the fast grade's routed layout with
+the threshold voltage of standard cells swapped back where timing allows (run 18), so that its
+standard cells leak 27.83 uW at TT instead of 78.36 uW, and a part with it needs new Vt implant
+masks only. It is built from commit ``a300b58`` and signed off by run 19 in ``runs/``: in a
+clean checkout ``make signoff`` rebuilt release 1.0, revision 1, the fast grade and the
+recovered grade, their views and the project's own checks, and the sign-off of all four
+configurations under ``--release`` gave SIGNOFF PASS.
+
+It contains:
+
+- releases 1.0, 1.1 and 1.2 as they were, rebuilt to the same DEF, GDS, netlist and SPEF;
+- the recovered grade's layout, made by ``make fast-recovery`` into ``build/fast_recovery``
+  from the fast grade's DEF (``flow/recovery.mk`` and the scripts it names);
+- the recovered grade's hand-off views in ``views/fast_recovery`` and
+  ``build/fast_recovery/views``;
+- its sign-off configuration, ``signoff/currant_msu_fast_recovery.toml``, which freezes the
+  grade's layout: no cell added, removed or moved, no net rerouted;
+- the property proof that mutant 108 changes no output (``make mutant-hazard``).
+
+What changes for the chip, where the recovered grade takes the fast grade's place (the
+integration notes give the details):
+
+- The timing models. Use ``views/fast_recovery`` at 833 ps; the port buffers moved to higher
+  Vt, so the arcs differ from the grade's. Every item of the hand-off test passes, alone and in
+  a top balanced to release 1.0.
+- Leakage and power. 27.83 uW of standard-cell leakage at TT, 88.27 mW on the workload, idle
+  power 6.9% of it.
+- The masks. Only the Vt implant layers (97/0 and 98/0) differ from the fast grade's GDS.
+
+What does not change: the outline, the LEF's pins and metal, the pins' order, the clock
+insertion, the supply straps and the ports' behaviour.
+
+Known limits of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of releases 1.0 to 1.2 hold, except the one of release 1.2 on the fast grade's Vt mix,
+which the recovered grade answers, and the one of release 1.0 on mutant 108, which the
+property proof settles. In addition:
+
+- The recovered grade's setup slack at SS is +5.1 ps, at the 5 ps floor: the recovery spent
+  the grade's margin (+8.2 ps) on leakage, so a later change to it has no setup margin to
+  spend.
+- The fast grade's latency limit (its models give the clock latency within 4.9 ps of the
+  block's own timing at FF, against 5 ps) carries over, since the tree is the grade's.
 
 Release 1.2
 -----------

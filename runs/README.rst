@@ -180,6 +180,15 @@ DRC counts the router checker's markers on the final layout.
      - 0
      - 11,156
 
+   * - `19_release_1_3 <19_release_1_3.rst>`_
+     - release 1.3: the four layouts from a clean checkout, SIGNOFF PASS of all four under ``--release``
+     - +5.1
+     - 0.0
+     - +10.8
+     - 0
+     - 0
+     - 11,156
+
 ``signoff.csv`` holds the main figures of the four layouts, written by the sign-off command with
 ``--record``: release 1.0's rows (``currant_msu``) in run 09, revision 1's
 (``currant_msu-eco``) in run 10 the fast grade's (``currant_msu-fast``) in run 15 and the recovered grade's

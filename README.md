@@ -22,7 +22,7 @@ revision 1 with its three ECO cells and nine changed nets marked.
 | [doc/interface.rst](doc/interface.rst) | ports, packets, ordering, reset and timing rules |
 | [doc/integration.rst](doc/integration.rst) | how to place, connect and constrain the block |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the runs that show them |
-| [doc/release_notes.rst](doc/release_notes.rst) | what releases 1.0 to 1.2 contain, release 1.3 in preparation, their known limits, how to rebuild them |
+| [doc/release_notes.rst](doc/release_notes.rst) | what releases 1.0 to 1.3 contain, their known limits, how to rebuild them |
 | [runs/README.rst](runs/README.rst) | the flow runs and what each decided |
 | [tests/cases/README.rst](tests/cases/README.rst) | the generated test cases |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and which step each runs |
@@ -34,6 +34,7 @@ revision 1 with its three ECO cells and nine changed nets marked.
 | 1.0 | the first hard macro | `make gds`, `build/flow/` | commit `9d77efb`, run 09 |
 | 1.1 | release 1.0 and its metal-only revision 1, which sends the unit's revision (1) in bits 27:24 of each result record | `make eco-rev1`, `build/eco/` | commit `1a93fd8` (tag `release-1.1`), run 11 |
 | 1.2 | release 1.1 and the fast grade, revision 1 hardened again at 833 ps as a drop-in for release 1.0 | `make fast`, `build/fast/` | commit `dcc9e58` (tag `release-1.2`), run 16 |
+| 1.3 | release 1.2 and the recovered fast grade, the fast grade with Vt swapped back where timing allows (27.83 uW of leakage at TT against 78.36) | `make fast-recovery`, `build/fast_recovery/` | commit `a300b58` (tag `release-1.3`), run 19 |
 
 Revision 1 is an ECO on release 1.0's routed layout, so the release 1.0 RTL and flow stay
 as they are and `make` still rebuilds release 1.0's DEF byte for byte. The RTL, bench and
@@ -151,7 +152,8 @@ changes, so a part with it needs new Vt implant masks only. `make fast-recovery`
 grade's layout as its frozen start. The plan's section on the leakage recovery gives the
 method; [doc/layout_fast_vt.png](doc/layout_fast_vt.png) shows the grade and the recovered
 grade by Vt. Figures from run 18 (layout of commit `a42e1f3`, views and sign-off figures of
-`a5100dc`), beside the grade's from run 15. It is not released yet (see Open below).
+`a5100dc`), beside the grade's from run 15. It is part of release 1.3 (run 19), whose rebuild
+from a clean checkout gave the same layout and views and SIGNOFF PASS again.
 
 | Target | Limit | Recovered grade | Fast grade | Run |
 |---|---|---|---|---|
@@ -172,10 +174,8 @@ grade by Vt. Figures from run 18 (layout of commit `a42e1f3`, views and sign-off
 | abstract | the grade's | size, 349 signal pins and metal obstructions the same; implant obstructions differ | | `make lef-pins`, run 18 |
 | throughput | the locked goals | 655, 174, 7 cycles | the same | sign-off `bench`, run 18 |
 
-Open for the recovered grade:
-
-- Release 1.3 (a clean-checkout `make signoff THREADS=4 SIGNOFF_ARGS=--release` of all four
-  configurations) has not run; the recovered grade is signed off on its own only.
+The fast grade's open item on the models' clock latency (4.9 ps against 5 ps at FF) holds for
+the recovered grade too, since its clock tree is the grade's.
 
 ## Running it
 
@@ -261,6 +261,8 @@ Closed:
   clock tree and port paths planned in the plan's fast grade section, the fast grade
   review's findings H1 to H9 each with its fix, and views that pass every item of the
   hand-off test, alone and in a top balanced to release 1.0.
+- Release 1.3 (run 19): the four layouts rebuilt from a clean checkout of commit `a300b58`
+  to the same sha256 and signed off under `--release`, each with SIGNOFF PASS.
 - The leakage recovery of the fast grade (run 18): 27.83 uW at TT against 78.36 uW, a Vt-only
   change with SIGNOFF PASS in its own configuration (32 passed), with the correlation of the flow's timing
   against the sign-off's (run 17) and the review's findings J1 to J10.
@@ -277,8 +279,6 @@ Closed:
 
 Open:
 
-- Release 1.3 with the recovered grade has not been built from a clean checkout (see the
-  recovered grade's section).
 - The sign-off `rtl` check leaves about 1,280 lane registers (`u_lane*.blend_q`) to
   20,000 random cycles instead of a proof, as its own note says.
 - The IR margin is 0.13 points at the worst feed offset, for the assumed chip grid
