@@ -119,7 +119,41 @@ def case_workload():
             case.block(size, x, y, wait=case.next_writeback)
             write_back_block(case, previous, last_after_cmd=case.count("cmd"), last_delay=200)
         previous = (size, x, y)
+
+    add_writeback_pairs(case)
+    add_handover_loops(case)
     return case
+
+
+def add_writeback_pairs(case):
+    """Blocks that wait for the second of two 8x8 writebacks sent back to back."""
+    for number, size in enumerate((32, 16, 8)):
+        # start from an idle unit
+        case.block(size, 64, 64, wait=case.next_writeback + 1, after_res=len(case.blocks), delay=100)
+
+        # send both once the block's pixels are in, away from its neighbors
+        case.writeback(512 + 64 * number, 32, 8, after_cmd=case.count("cmd"), delay=200)
+        case.writeback(768 + 64 * number, 32, 8)
+
+
+# Handover loops: size of the first block, size and place of the waiting block, row of the
+# writeback, and the delay that ends the writeback 12 cycles before the first block's record
+# The delays come from simulation. The writeback's row equals the waiting block's row modulo
+# 64, so that one 8x8 writes part of both of its edges. The 32x32 waiting block follows a
+# 16x16, because behind an 8x8 its pixels cannot all be in before the writeback ends.
+HANDOVER_LOOPS = (
+    (8, 16, 128, 96, 4000, 60),
+    (8, 8, 160, 104, 4008, 60),
+    (16, 32, 192, 64, 3968, 204),
+)
+
+
+def add_handover_loops(case):
+    """Pairs of blocks, the second waiting for a writeback that ends as the first leaves."""
+    for first, size, x, y, written_y, delay in HANDOVER_LOOPS:
+        case.block(first, 320, 48, after_res=len(case.blocks), delay=100)
+        case.block(size, x, y, wait=case.next_writeback)
+        case.writeback(x, written_y, 8, after_cmd=case.count("cmd"), delay=delay)
 
 
 def write_back_block(case, block, **options):
@@ -199,6 +233,7 @@ def case_wb_sweep():
 
     add_writeback_traffic(case)
     add_handover_sweep(case)
+    add_record_run_past(case)
     return case
 
 
@@ -474,6 +509,22 @@ def case_record():
     case.set_record(6, after_wb=case.count("wb") - 1)
     case.block(8, 32, 0, have_above=False, wait=seventh)
     return case
+
+
+def add_record_run_past(case):
+    """A block that waits while the record runs 130 writebacks past the one it needs."""
+    ahead = case.block(32, 0, 0, have_above=False, have_left=False)
+    case.block(8, 0, 0, have_above=False, have_left=False, wait=case.next_writeback)
+
+    # send the writebacks away from both blocks once both commands are in
+    released = case.count("cmd")
+    for k in range(131):
+        case.writeback(64 + 8 * k, 32 + 8 * (k % 4), 8, after_cmd=released)
+
+    # hold the first block's source until the last writeback is in, so that the waiting block
+    # becomes active only after the record has passed its writeback by 130
+    # Neither block reads a neighbor, so the model may take their pixels ahead of the writebacks.
+    case.hold_source(ahead, case.count("wb"))
 
 
 def case_idle():

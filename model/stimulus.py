@@ -136,7 +136,8 @@ class Case:
         self.command(packets.block_command(tag, x, y, size, have_above, have_left, wait_seq),
                      after_res=after_res, after_cmd=after_cmd, after_wb=after_wb, delay=delay)
         self.blocks.append({"index": len(self.blocks), "size": size, "x": x, "y": y,
-                            "reads_after": reads_after, "tag": tag})
+                            "reads_after": reads_after, "tag": tag,
+                            "source_start": self.count("src")})
 
         pixel_gates = {0: (pixel_after_res, 0, 0)}
         beats = packets.source_block(source)
@@ -146,6 +147,21 @@ class Case:
         self._append("inter", beats, pixel_gates, {0: pixel_delay})
         self.unit.inter(beats)
         return len(self.blocks) - 1
+
+    def hold_source(self, index, after_wb):
+        """Hold a block's source packet until after_wb writeback beats are accepted.
+
+        The model took the pixels when the block was added, so use this only where the
+        results do not depend on when the block starts."""
+        if after_wb > self.count("wb"):
+            raise ModelError(f"{self.name}: source of block {index} held on a later beat")
+
+        # refuse a hold behind a writeback that waits for this block's result, because it deadlocks
+        if any(gates[0] > index for gates in self.streams["wb"][:after_wb]):
+            raise ModelError(f"{self.name}: source of block {index} held behind its own result")
+        position = self.blocks[index]["source_start"]
+        after_res, after_cmd, held, delay, beat = self.streams["src"][position]
+        self.streams["src"][position] = (after_res, after_cmd, max(held, after_wb), delay, beat)
 
     # Writebacks
 
