@@ -170,6 +170,42 @@ fast-source:
 	$(PYTHON) scripts/eco_source.py --patch $(ECO_PATCH) --out $(FLOW_DIR)/src --period-ns $(GRADE_PERIOD_NS) --sdc $(FUNC_SDC)
 	$(PYTHON) scripts/pins_from_def.py --def build/flow/6_final.def --out $(PIN_PLACEMENT)
 
+# Mended layout
+# Revision 1's sources with the neighbor unit's mend are copied and patched into build/mend/src,
+# the pins are read from release 1.0's final DEF, which eco-start holds to the released one, and
+# the whole flow runs at 1.0 GHz with release 1.0's settings in build/mend.
+MEND_PATCH = eco/neighbor_mend.patch
+.PHONY: mend mend-source mend-copy mend-checks mend-check-steps
+mend: gds
+	$(MAKE) --no-print-directory eco-start
+	$(MAKE) --no-print-directory mend-source GRADE=mend
+	$(MAKE) --no-print-directory gds GRADE=mend
+
+mend-source: mend-copy
+	$(PYTHON) scripts/pins_from_def.py --def build/flow/6_final.def --out $(PIN_PLACEMENT)
+
+mend-copy:
+	$(PYTHON) scripts/eco_source.py --patch $(ECO_PATCH) --patch $(MEND_PATCH) --out build/mend/src
+
+# Checks of the mended layout
+# The project's own checks run on the mended layout, netlist and sources, with the patched bench
+# where a check reads result records.
+mend-checks: mend
+	$(MAKE) --no-print-directory mend-check-steps GRADE=mend
+
+mend-check-steps:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory clock-report-only
+	$(MAKE) --no-print-directory vt-mix-stages
+	$(MAKE) --no-print-directory check-final-floorplan
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/mend_scan_shift
+	$(MAKE) --no-print-directory idle-power POWER_DIR=build/mend_idle_power POWER_ARGS='--tb-list $(FLOW_DIR)/src/tb/power.f'
+	$(MAKE) --no-print-directory xcheck XCHECK_DIR=build/mend_xcheck XCHECK_RTL=$(FLOW_DIR)/src/rtl/files.f \
+	    XCHECK_TB=$(FLOW_DIR)/src/tb/xcheck.f
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST_DIR=build/mend_xcheck_netlist \
+	    XCHECK_NETLIST_TB=$(FLOW_DIR)/src/tb/xcheck.f
+	$(MAKE) --no-print-directory lef-pins
+
 # Checks of the fast grade
 # The project's own checks run on the grade's layout, netlist and sources, with the patched
 # bench where a check reads result records, and the hand-off test also times the grade's views
@@ -258,6 +294,8 @@ test:
 
 ci: test xcheck mutant-hazard ci-flow equiv check-floorplan handoff-test
 	signoff run signoff/currant_msu.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
+	$(MAKE) --no-print-directory mend-copy
+	signoff run signoff/currant_msu_mend.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci_mend
 	signoff run signoff/currant_msu.toml --early $(FLOW_DIR)/3_3_detail_place.def --out build/signoff_early
 	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_3_detail_place.def
 	$(MAKE) scan-shift CHECK_STAGE=3_3_detail_place SCAN_DIR=build/ci_scan_shift

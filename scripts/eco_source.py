@@ -13,7 +13,8 @@ COPIED = ["rtl", "tb", "model", "design.json"]
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--patch", required=True, help="patch against the repository root (patch -p1)")
+    parser.add_argument("--patch", required=True, action="append",
+                        help="patch against the repository root (patch -p1), applied in the order given")
     parser.add_argument("--out", required=True, help="folder of the copy, below the repository root")
     parser.add_argument("--period-ns", type=float, help="clock period of a faster grade, into the design description")
     parser.add_argument("--sdc", help="function-mode constraints of that grade, into the design description")
@@ -33,14 +34,15 @@ def main():
             shutil.copy2(source, out / name)
     print(f"eco_source: copied {', '.join(COPIED)} into {out}")
 
-    # Apply the patch
-    result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(out), "-i", str(root / args.patch)],
-                            capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0:
-        print(result.stderr, end="")
-        print(f"eco_source: FAIL {args.patch} does not apply")
-        return 1
+    # Apply the patches
+    for patch in args.patch:
+        result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(out), "-i", str(root / patch)],
+                                capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0:
+            print(result.stderr, end="")
+            print(f"eco_source: FAIL {patch} does not apply")
+            return 1
 
     # Point the file list and the design description at the copy
     prefix = out.as_posix() + "/"
