@@ -135,18 +135,19 @@ clock-check:
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) TIMING_CORNERS=ss $(call pnr_command,scripts/clock_tree.tcl)
 
 # Sign-off
-# Release 1.0, its revision 1 ECO, the fast grade and its leakage recovery are rebuilt as their
-# inputs require, the project's own checks of all four run first, and then the sign-off of each,
-# one at a time, because each takes most of the memory. The recovered grade, the newest layout,
-# comes first. The logs go to files, so that the target can run in the background.
+# Release 1.0, its revision 1 ECO, the fast grade, its leakage recovery and the mended layout are
+# rebuilt as their inputs require, the project's own checks of all five run first, and then the
+# sign-off of each, one at a time, because each takes most of the memory. The mended layout, the
+# newest, comes first. The logs go to files, so that the target can run in the background.
 SIGNOFF_ARGS ?=
 FAST_DIR = build/fast
-signoff_configs = fast_recovery:signoff/currant_msu_fast_recovery.toml release_1_0:signoff/currant_msu.toml \
-    revision_1:signoff/currant_msu_eco.toml fast_grade:signoff/currant_msu_fast.toml
-signoff: gds clock-report scan-shift idle-power xcheck xcheck-netlist views eco-checks fast-checks recovery-checks
+MEND_DIR = build/mend
+signoff_configs = mend:signoff/currant_msu_mend.toml fast_recovery:signoff/currant_msu_fast_recovery.toml \
+    release_1_0:signoff/currant_msu.toml revision_1:signoff/currant_msu_eco.toml fast_grade:signoff/currant_msu_fast.toml
+signoff: gds clock-report scan-shift idle-power xcheck xcheck-netlist views eco-checks fast-checks recovery-checks mend-checks
 	$(MAKE) --no-print-directory check-final-vt-mix check-final-floorplan
-	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(VIEWS_DIR) $(ECO_DIR)/views $(FAST_DIR)/views $(RECOVERY_DIR)/views"
-	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(FAST_DIR)/views $(RECOVERY_DIR)/views" HANDOFF_BALANCE=views
+	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(VIEWS_DIR) $(ECO_DIR)/views $(FAST_DIR)/views $(RECOVERY_DIR)/views $(MEND_DIR)/views"
+	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(FAST_DIR)/views $(RECOVERY_DIR)/views $(MEND_DIR)/views" HANDOFF_BALANCE=views
 	@status=0; \
 	for entry in $(signoff_configs); do \
 	    name=$${entry%%:*}; config=$${entry#*:}; log=$(LOG_DIR)/signoff_$$name.log; \
