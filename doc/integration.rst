@@ -142,7 +142,7 @@ Clock and reset
 ``clk`` is the only clock, at 1.0 GHz in function mode and 100 MHz in scan shift. There
 is no asynchronous input. ``rst_n`` must be synchronous to ``clk``, and the block's
 budget assumes that it arrives 200 ps after the clock edge at the pin. While ``rst_n`` is
-low, and in the first cycle after it rises, every ready output and ``res_valid`` are low.
+low, and in the first two cycles with it high, every ready output and ``res_valid`` are low.
 
 The block's clock tree reaches its registers 229.6 ps after the pin at SS (169.4 ps at TT,
 136.5 ps at FF, mean register arrival), with 23.4 ps of skew between registers and 16.3 ps

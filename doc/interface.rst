@@ -69,6 +69,10 @@ low, and in the layout each bit carries the last flop of its chain, so in
 function mode its value follows the unit's state and has no meaning. Nothing
 outside should use it then.
 
+Scan shift overwrites every flop and may write the RAMs, whose enables come from
+flops alone. Reset the unit after a shift, and then load the masks and write the
+neighbors again.
+
 The RTL has one parameter, ``LANES``, the number of pixels that each blend
 lane takes in a cycle. Only 8 is built and tested.
 
@@ -124,7 +128,7 @@ are 0 for 8x8, 1 for 16x16 and 2 for 32x32. Code 3 is reserved.
      - res
      - 1
 
-A command packet of a reserved type (0 or 10 to 15) is one beat long and is
+A command packet of any other type (0 or 6 to 15) is one beat long and is
 dropped. The type fields of source, inter and writeback headers are not
 examined, so these ports count beats only.
 
@@ -229,6 +233,12 @@ only if no writeback has completed since the last reset. Otherwise it is
 dropped, because a writeback that completed is newer than anything the
 encoder could have queued before the reset.
 
+Command packets take effect in order, so a packet behind a third block command
+or a mask load waits until they move on. After a reset, send set writeback
+record ahead of every block command that waits. A block that needs the record
+would otherwise hold up the third block command or the mask data in front of
+the packet for good.
+
 Writeback
 ~~~~~~~~~
 
@@ -307,9 +317,12 @@ Result record
 All other bits are 0. Records leave in the order of the block commands.
 
 The ``revision`` field lets the mode-decision unit and the encoder firmware tell the
-layouts of the unit apart. In release 1.0 bits 27:24 are reserved and always 0. Revision
+revisions of the unit apart. In release 1.0 bits 27:24 are reserved and always 0. Revision
 1, a metal-only change of release 1.0, sends 1 there in every record. Nothing else at the
 ports differs between the two: every other bit, every handshake and every cycle are the same.
+The fast grades and the mended layout send 1 as well. The mended layout's records are
+revision 1's, but its blocks can start a few cycles earlier, it meets the neighbor loop
+below, and a block that waits starts however far the record runs on, so its cycles differ.
 
 Block processing
 ----------------
@@ -338,7 +351,11 @@ A block that waits for writeback ``n`` starts only once the record has reached
 ``(record - n) mod 256`` is below 128. After a reset the record is empty, and a
 waiting block starts only after a writeback completes or a set writeback
 record packet takes effect. A block that does not wait needs nothing from the
-record.
+record. Once the record has reached ``n``, the block starts however far the
+record runs on afterwards: the modulo comparison decides whether the record has
+reached ``n`` only when the block's command is taken and each time the record
+changes, as a writeback completes or a set writeback record packet takes
+effect.
 
 A block reads its neighbors as they stand once every writeback up to and
 including the one it waits for is complete, and every pixel of those
@@ -403,11 +420,12 @@ Timing
 
 Blocks are processed in the order of their commands, one at a time through
 the neighbor registers and the lanes. A pass takes ``s x s / 8`` cycles. The
-unit holds two blocks at most, the block in the lanes and the next one, and a
-third block command waits until the block in the lanes has finished. The
-source and inter buffers have a half for each of the two, and a block's source
-and inter beats are taken only once its command has been taken and its half
-is free.
+unit holds two blocks at most. A third block command waits in the input stage
+of ``cmd`` until the older of the two has finished its passes, whether or not
+that block has entered the lanes, and ``cmd`` takes at most one more beat
+meanwhile. The source and inter buffers have a half for each of the two
+blocks, and a block's source and inter beats are taken at a later edge than
+its block command, and only once its half is free.
 
 A block's half of each buffer is free at the latest at the edge at which the
 result record of the block two commands earlier is taken (the second beat).
@@ -422,15 +440,25 @@ for 32x32 and 200 for 16x16. A 32x32 block that follows an 8x8 block must wait
 for its buffer half to fill, 129 beats, so a mixed stream can be slower; the
 workload reports it as a separate figure.
 
+With ``res_ready`` high, a block sends its first result beat at most
+``F + 10`` cycles after the latest of the edges at which these are taken: its
+block command, its last source and inter beats, the last beat of the writeback
+that it waits for, and the second result beat of the block ahead. ``F`` is the
+constant of `Neighbor loop`_. For a block that waits for a writeback sent
+before the last reset, that writeback drops out of the list, because the set
+writeback record packet ahead of the block command has already met its wait.
+
 Neighbor loop
 ~~~~~~~~~~~~~
 
 For a block that waits for a writeback, with its command, source and inter
 packets taken before the writeback's last beat, the first blended pixel is
 registered in the lanes at most 8 cycles after the cycle in which that beat is
-taken. The first blended pixel is followed by the result record's first beat
-on ``res_data`` after a fixed number of cycles ``F``, when ``res_ready`` is
-high:
+taken, provided that, when another block is ahead of it, that beat is taken no
+earlier than 12 cycles before the first result beat of the block ahead, with
+``res_ready`` high. The first blended pixel is followed by the result record's
+first beat on ``res_data`` after a fixed number of cycles ``F``, when
+``res_ready`` is high:
 
 .. list-table::
    :header-rows: 1
@@ -450,31 +478,36 @@ result beat, less the cycle of the writeback's last beat, less ``F``.
 Configuration and masks between blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lambda and rate packets are taken without waiting. A mask load header is taken
-at once, but its words are written only once the result record of every block
-whose command came before it has been taken on ``res``, so that no wedge pass
-reads a word while it changes. Until then ``cmd`` takes at most two data beats
-of the load, which wait in its input stage. Commands behind the mask load wait
-for it.
+Lambda and rate beats, mask load headers and block commands are taken in the
+cycle in which they are first offered, as long as no third block command and
+no mask data waits ahead of them. The words of a mask load are written only
+once the result record of every block whose command came before it has been
+taken on ``res``, so that no wedge pass reads a word while it changes. Up to
+and including the edge at which the second beat of the last of those records
+is taken, ``cmd`` takes at most two data beats of the load, which wait in its
+input stage. Commands behind the mask load wait for it.
 
 Reset
 -----
 
 ``rst_n`` resets the whole unit, synchronously. While ``rst_n`` is low, and in
-the first cycle after it rises, every ``ready`` output and ``res_valid`` are
-low, so that nothing is taken or offered while the logic is in reset. From
-the second cycle after ``rst_n`` rises the unit takes beats on every input
-port as soon as ``ready`` shows.
+the first two cycles with ``rst_n`` high, every ``ready`` output and
+``res_valid`` are low, so that nothing is taken or offered while the logic is
+in reset. ``cmd_ready`` and ``wb_ready`` rise in the third cycle with ``rst_n``
+high, and from then on the unit takes beats on every input port as soon as
+``ready`` shows.
 
 A reset drops every packet in flight, every block and every queued result.
 Partners must restart at a packet boundary after a reset. It sets lambda and
 every rate to 0 and empties the writeback record. It changes neither the mask
-memory nor the stored neighbors.
+memory nor the stored neighbors. A mask load cut short by a reset keeps every
+word whose fourth beat was taken, and the rest of the load is dropped.
 
 Idle
 ----
 
-The unit is idle when no block, packet or result is in flight. Only the port
-input stages, the block sequencer, the command decoder's state, the control
-registers of the pixel buffers and the neighbor unit, and the clock-gate enable
-registers are clocked then.
+The unit is idle when no block, packet or result is in flight. An idle unit
+holds ``cmd_ready`` and ``wb_ready`` high. Only the port input stages, the
+block sequencer, the command decoder's state, the control registers of the
+pixel buffers and the neighbor unit, and the clock-gate enable registers are
+clocked then.

@@ -89,9 +89,9 @@ so that each 4x4 Hadamard closes inside one tile. At ``LANES`` = 8 a pass takes
 128 cycles on a 32x32 block, 32 on a 16x16 and 8 on an 8x8, so the five passes
 take 640, 160 and 40 cycles. That leaves 60 and 40 cycles of the sustained
 limits for the ranking after the smooth pass and the switch between blocks.
-Blocks are not overlapped, because the neighbor registers hold one block, but
-the next block's neighbor read starts while the previous block drains through
-the lanes. At ``LANES`` = 4 the passes would take twice as long and the limits
+Blocks are not overlapped, because the lanes and the left neighbor registers
+hold one block, but the next block reads its above neighbors into registers of
+its own slot while the previous block drains through the lanes. At ``LANES`` = 4 the passes would take twice as long and the limits
 could not be met, so the unit is built with 8 lanes.
 
 A 32x32 block that follows an 8x8 block waits for its buffer half to fill
@@ -102,14 +102,25 @@ Neighbor loop
 -------------
 
 A block that waits for a writeback reads every neighbor pixel that the
-writeback does not cover, and sums them for DC, while it waits. The awaited
-writeback's beats are kept in a staging register as they arrive, so that a
-block that becomes active in the middle of its writeback still sees every
-beat. When the last beat is taken its pixels are forwarded into the neighbor
-registers by position and added to the DC sum. The planned cycles after that
-beat are: port register (1), neighbor registers (2), DC sum (3), DC rounding
+writeback does not cover, and sums them for DC, while it waits. Each of the two
+block slots has its own above registers, and a block reads its above words from
+the RAM as soon as every writeback before the awaited one is in, even while the
+block ahead is still in the lanes. The RAM port serves a writeback's drain
+first, then the prefetch of an 8x8 writeback's word, then the active block's
+reads and last the next block's. A 32x32 block needs two reads, and when its
+awaited 8x8 writeback comes right behind another 8x8 writeback, the drain and
+the prefetch leave its second read for the cycle in which the awaited writeback
+completes. The left neighbors come from
+the left column store at the handover. The awaited writeback's beats are kept
+in a staging register as they arrive, so that a block that becomes active in
+the middle of its writeback still sees every beat. When the last beat is taken
+its pixels are forwarded into the neighbor registers by position and added to
+the DC sum. The planned cycles after that beat are: port register (1), neighbor registers (2), DC sum (3), DC rounding
 and SMOOTH products (4), predictor register (5), lane input register (6) and
-blended pixel register (7). An assertion in the RTL checks the bound of 8.
+blended pixel register (7), and the late second read of a 32x32 block adds
+one. An assertion in the RTL checks the bound of 8. Whether the record has
+reached a slot's awaited writeback is held from the block's command on, so a
+record that runs far past it cannot stall the block.
 
 Clocks, reset and scan
 ----------------------
