@@ -1,6 +1,38 @@
 --- a/rtl/msu_neighbor.sv
 +++ b/rtl/msu_neighbor.sv
-@@ -271,21 +271,64 @@
+@@ -101,10 +101,8 @@
+   logic wb_gate_enable;
+   logic wclk;
+   read_kind_t read_kind_q;
+-  logic       prefetch_q;
+ 
+-  assign wb_gate_enable = wb_valid | (wb_state_q != WB_HEADER) | prefetch_q | (read_kind_q == READ_PREFETCH)
+-                        | ~rst_n;
++  assign wb_gate_enable = wb_valid | (wb_state_q != WB_HEADER) | (read_kind_q == READ_PREFETCH) | ~rst_n;
+ 
+   msu_clock_gate u_gate_wb (
+     .clk        (clk),
+@@ -192,14 +190,17 @@
+   end
+ 
+   // Prefetch the other half of the word that an 8x8 bottom row lands in
++  // The read goes out with the header, so that the two cycles after it are free for a waiting
++  // block's reads. The header never pops while a drain writes.
+   logic [63:0] merge_half_q;
++  logic        prefetch;
++
++  assign prefetch = header_pop & (wb_data[33:32] == 2'd0);
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      prefetch_q   <= 1'b0;
+       drain_busy_q <= 1'b0;
+     end else begin
+-      prefetch_q   <= header_pop & (wb_data[33:32] == 2'd0);
+       drain_busy_q <= complete & (wb_size_q != 2'd1);
+     end
+   end
+@@ -271,21 +272,64 @@
      endcase
    end
  
@@ -23,7 +55,12 @@
 +  logic [1:0] reached_d;
 +  logic [7:0] record_last_q;
 +  logic       record_last_valid_q;
-+
+ 
+-  assign drained  = ~complete & ~drain_busy_q;
+-  assign order_ok = ~owner_wait
+-                  | (record_valid_q & reached(record_q, owner_wait_seq))
+-                  | (record_valid_q & (record_q == owner_wait_seq - 8'd1))
+-                  | ((wb_state_q != WB_HEADER) & (wb_seq_q == owner_wait_seq));
 +  always_comb begin
 +    for (int slot = 0; slot < 2; slot++) begin
 +      reached_now[slot] = reached_q[slot]
@@ -57,12 +94,7 @@
 +  logic       drained;
 +
 +  assign drained = ~complete & ~drain_busy_q;
- 
--  assign drained  = ~complete & ~drain_busy_q;
--  assign order_ok = ~owner_wait
--                  | (record_valid_q & reached(record_q, owner_wait_seq))
--                  | (record_valid_q & (record_q == owner_wait_seq - 8'd1))
--                  | ((wb_state_q != WB_HEADER) & (wb_seq_q == owner_wait_seq));
++
 +  always_comb begin
 +    for (int slot = 0; slot < 2; slot++) begin
 +      order_ok[slot] = slot_wait[slot]
@@ -75,7 +107,7 @@
  
    // Forward the awaited writeback straight into the neighbor registers
    logic forward;
-@@ -293,15 +336,77 @@
+@@ -293,15 +337,77 @@
    assign forward      = complete & own_q & owner_wait & (wb_seq_q == owner_wait_seq);
    assign loop_forward = forward;
  
@@ -160,20 +192,30 @@
    logic         write_first;
    logic         ram_write;
    logic         ram_read_prefetch;
-@@ -313,10 +418,10 @@
+@@ -312,15 +418,18 @@
+ 
    assign write_first       = complete & (wb_size_q != 2'd0);
    assign ram_write         = write_first | drain_busy_q;
-   assign ram_read_prefetch = prefetch_q & ~ram_write;
+-  assign ram_read_prefetch = prefetch_q & ~ram_write;
 -  assign ram_read_load     = (load_reads_q != 2'd0) & ~ram_write & ~prefetch_q;
-+  assign ram_read_load     = (owner_read | next_read) & ~ram_write & ~prefetch_q;
++  assign ram_read_prefetch = prefetch & ~ram_write;
++  assign ram_read_load     = (owner_read | next_read) & ~ram_write & ~prefetch;
  
    always_comb begin
 -    ram_addr  = owner_x[11:4] + 8'(load_word_q);
 +    ram_addr  = slot_x[read_slot][11:4] + 8'(read_word);
      ram_wdata = {bottom_q[1], bottom_q[0]};
-     if (ram_write || ram_read_prefetch) begin
+-    if (ram_write || ram_read_prefetch) begin
++    if (ram_write) begin
        ram_addr = wb_x_q[11:4];
-@@ -342,53 +447,78 @@
+     end
++    if (ram_read_prefetch) begin
++      ram_addr = wb_data[19:12];
++    end
+     if (drain_busy_q && wb_size_q == 2'd2) begin
+       ram_addr  = wb_x_q[11:4] + 8'd1;
+       ram_wdata = {bottom_q[3], bottom_q[2]};
+@@ -342,53 +451,78 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        read_kind_q    <= READ_NONE;
@@ -268,7 +310,7 @@
      if (load_go) begin
        group_done_d[7:4] = 4'b1111;
      end
-@@ -400,6 +530,8 @@
+@@ -400,6 +534,8 @@
        group_done_d  = 8'd0;
        group_final_d = 8'd0;
      end
@@ -277,7 +319,7 @@
    end
  
    always_ff @(posedge clk) begin
-@@ -418,7 +550,7 @@
+@@ -418,7 +554,7 @@
  
    assign ready_next = own_q & ~drop_owner
                      & ((group_done_d | ~{owner_groups, owner_groups}) == 8'hff)
@@ -286,7 +328,7 @@
    assign settle_d   = !ready_next ? 2'd0 : (settle_q == 2'd3) ? 2'd3 : settle_q + 2'd1;
  
    always_ff @(posedge clk) begin
-@@ -431,7 +563,8 @@
+@@ -431,7 +567,8 @@
  
    // Gate the neighbor clock
    // The gate stays open while a block loads or waits, for the two cycles that the DC sum
@@ -296,7 +338,7 @@
    logic enable_q;
    logic gate_enable;
    logic gclk;
-@@ -440,7 +573,7 @@
+@@ -440,7 +577,7 @@
      if (!rst_n) begin
        enable_q <= 1'b0;
      end else begin
@@ -305,7 +347,7 @@
      end
    end
  
-@@ -480,25 +613,31 @@
+@@ -480,25 +617,31 @@
      end
    end
  
@@ -350,3 +392,12 @@
    // Load or forward the left neighbors
    // The block's row groups are aligned to its size, so group g adds g to the low bits only.
    always_ff @(posedge gclk) begin
+@@ -582,7 +725,7 @@
+   assign dc_value = dc_value_q;
+ 
+   // Check the RAM port
+-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1) !(ram_write && prefetch_q))
++  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1) !(ram_write && prefetch))
+     else $error("msu_neighbor: prefetch collides with a drain write");
+ 
+ endmodule
