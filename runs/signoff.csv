@@ -71,3 +71,21 @@ currant_msu-fast-recovery,setup_slack_ns,0.005141
 currant_msu-fast-recovery,synth_cells,66711
 currant_msu-fast-recovery,timed_endpoints,59887
 currant_msu-fast-recovery,wire_length_um,531904
+currant_msu-mend,bench_cycles_16x16,172
+currant_msu-mend,bench_cycles_32x32,652
+currant_msu-mend,bench_cycles_mixed,441.7
+currant_msu-mend,bench_idle_end_ns,3394
+currant_msu-mend,bench_idle_start_ns,1394
+currant_msu-mend,bench_neighbor_loop_cycles,8
+currant_msu-mend,cell_area_um2,10837.8
+currant_msu-mend,core_area_um2,39452.8
+currant_msu-mend,die_area_um2,41224.5
+currant_msu-mend,excepted_endpoints,0
+currant_msu-mend,exceptions,1
+currant_msu-mend,hold_slack_ns,0.007959
+currant_msu-mend,period_ns,1
+currant_msu-mend,power_mw,76.8545
+currant_msu-mend,setup_slack_ns,0.023558
+currant_msu-mend,synth_cells,64820
+currant_msu-mend,timed_endpoints,61207
+currant_msu-mend,wire_length_um,575628
