@@ -12,7 +12,8 @@ best smooth mode and the best of the 16 wedges. It is hardened flat on ASAP7 at
 The picture shows release 1.0's final layout (`make layout-picture`): standard cells
 coloured by unit, the eight RAMs with their names, the 62 spare-cell clusters framed in
 white, and the supply straps left out. [doc/layout_rev1.png](doc/layout_rev1.png) shows
-revision 1 with its three ECO cells and nine changed nets marked.
+revision 1 with its three ECO cells and nine changed nets marked, and
+[doc/layout_mend.png](doc/layout_mend.png) the mended layout by unit.
 
 ## Documents
 
@@ -35,6 +36,18 @@ revision 1 with its three ECO cells and nine changed nets marked.
 | 1.1 | release 1.0 and its metal-only revision 1, which sends the unit's revision (1) in bits 27:24 of each result record | `make eco-rev1`, `build/eco/` | commit `1a93fd8` (tag `release-1.1`), run 11 |
 | 1.2 | release 1.1 and the fast grade, revision 1 hardened again at 833 ps as a drop-in for release 1.0 | `make fast`, `build/fast/` | commit `dcc9e58` (tag `release-1.2`), run 16 |
 | 1.3 | release 1.2 and the recovered fast grade, the fast grade with Vt swapped back where timing allows (27.83 uW of leakage at TT against 78.36) | `make fast-recovery`, `build/fast_recovery/` | commit `a300b58` (tag `release-1.3`), run 19 |
+
+The mended layout (`make mend`, `build/mend/`) is revision 1 with the neighbor unit's mend,
+laid out at 1.0 GHz on release 1.0's outline and pins as a drop-in for release 1.0. It meets the
+neighbor loop and starts a waiting block however far the record runs on, which every layout
+above misses (see the release 1.0 table). It is signed off in its own configuration (run 20)
+and is not yet part of a release. Its RTL change is
+[eco/neighbor_mend.patch](eco/neighbor_mend.patch), applied after revision 1's patch to a copy
+in `build/mend/src`. It is a new layout run of the patched sources, so it uses none of revision
+1's ECO scripts (`flow/eco.mk` and what it names), the fast grade's settings and hooks or the
+recovery (`flow/recovery.mk`). Those stay in the tree for their own layouts, which `make
+signoff` rebuilds, and stay out of `make ci`; at commit `0896d49` they rebuilt their
+layouts to the released DEF (run 20).
 
 Revision 1 is an ECO on release 1.0's routed layout, so the release 1.0 RTL and flow stay
 as they are and `make` still rebuilds release 1.0's DEF byte for byte. The RTL, bench and
@@ -63,7 +76,7 @@ and its known limits.
 | 32x32 throughput | at most 700 cycles | 655 cycles | bench `workload`, run 09 |
 | 16x16 throughput | at most 200 cycles | 174 cycles | bench `workload`, run 09 |
 | mixed-stream throughput | reported | 441.4 cycles a block | bench `workload`, run 09 |
-| neighbor loop | at most 8 cycles | 7 cycles | bench `workload`, run 09 |
+| neighbor loop | at most 8 cycles | **missed: 12 cycles** on the workload's loop cases (a 32x32 block behind two back-to-back writebacks 10, handovers 11 and 12); 7 on the dependent chain alone, as run 09 measured | bench `workload` run on past the RTL's assertion, run 20 |
 | placed instances | at most 100,000 (50,000 planned) | 71,499 placed, of which 1,054 spare cells; 63,101 synthesized | sign-off, run 09 |
 | die area and utilization | at most 41,225 um2 (locked goal), 54% at the floorplan | 248.670 x 165.780 um = 41,224.5 um2, 55.8% final | sign-off, run 09 |
 | SLVT share, every stage | at most 28% | at most 0.9% (after the clock tree to the ECO), 0.3% final | `scripts/vt_mix.py`, run 09 |
@@ -77,6 +90,14 @@ and its known limits.
 | hand-off views | read by a chip top, budgets met | 106 of 106 items at SS and FF; the models' latency within 3.7 ps and port arcs within 3.3 ps of the block's own timing, but `res_ready` hold 8.7 ps to the safe side; at TT too since run 10 (latency within 3.5 ps, arcs within 2.0 ps) | `make handoff-test`, run 09 and run 10 |
 | coverage | 90% lines and branches | 100% and 100% | sign-off, run 09 |
 | mutants | 85% of all, 70% of control | 93.3% and 90.0% at the release, where the extra gate bench does not count (28 of 30, 18 of 20) | sign-off, run 09 |
+| waiting block after the record runs on | starts (interface, order of neighbors and writebacks) | **missed**: a block that waits for writeback `n` never starts once 128 or more writebacks complete after `n` before it starts; the `wb_sweep` run hangs | bench `wb_sweep`, run 20 |
+
+With the present test cases the testbench's `workload` and `wb_sweep` runs fail on the release
+RTL, which every layout of releases 1.0 to 1.3 carries. The sign-off of those layouts therefore
+fails at the bench, at the checks that need every run to pass (gate-level simulation, coverage,
+mutants) and at the goals whose figures the stopped `workload` run does not print, as
+`signoff/pending` lists. Their other figures, the coverage and mutant scores above included,
+come from runs with the cases of their time. The mended layout below carries the mend.
 
 Release 1.1 was signed off at commit `1a93fd8` (run 11): in a clean checkout `make signoff
 SIGNOFF_ARGS=--release` rebuilt both layouts, their views and the project's checks, all of which
@@ -130,7 +151,7 @@ same layout and signed off all three configurations under `--release`).
 | power, TT, workload | reported | 88.58 mW, of which 56.90 mW in the RAMs and 1.14 mW leakage | 77.91 mW | sign-off, run 15 |
 | idle power, TT | at most 15% of workload | 7.0% (2.878 mW against 40.933 mW, switching scaled to 833 ps) | 6.3% | `make idle-power GRADE=fast`, run 15 |
 | static IR drop | at most 3% a rail at the worst of six offsets | VDD 2.43% (17.0 mV) at the worst offset (24 um), VSS at most 2.22%; every offset passes | 2.87% VDD | `make ir-offsets GRADE=fast`, run 15 |
-| throughput, loop | 32x32 <= 700, 16x16 <= 200 cycles, loop <= 8 | 655, 174, 7 cycles | 655, 174, 7 | sign-off `bench`, run 15 |
+| throughput, loop | 32x32 <= 700, 16x16 <= 200 cycles, loop <= 8 | 655, 174 cycles; **loop missed, 12 cycles** on the workload's loop cases (7 on the chain alone) | the same | sign-off `bench`, run 15; loop, run 20 |
 | placed instances | at most 100,000, same spare plan | 77,754 placed, of which 1,054 spare cells in 62 clusters; 66,711 synthesized | 71,499 | sign-off, run 15 |
 | clock tree | slew at most 60 ps, port skew within limits | latency 231.0 ps, skew 44.4 ps, port skew 24.1 ps (limit 41.7), slew 25.1 ps at SS | 32.0 ps slew, 16.3 ps port skew | sign-off `clocks`, run 15 |
 | scan | 8 chains, shift works | 1,435 to 1,436 flops, every chain passes | same | `make scan-shift GRADE=fast`, run 15 |
@@ -139,6 +160,9 @@ same layout and signed off all three configurations under `--release`).
 
 Open:
 
+- The fast grade has revision 1's RTL, so the neighbor loop of 12 cycles and the hang of a
+  waiting block once the record runs 128 past its writeback hold for it (release 1.0's table),
+  and its sign-off fails at the bench and the checks behind it.
 - The models' clock latency agrees with the block's own timing within 4.9 ps at FF against the
   hand-off test's 5 ps. It rests on where the tree builder puts the root buffer (about 60 um
   from the clock pin), which the flow does not set; run 15 shows the builds that moved it.
@@ -172,10 +196,45 @@ from a clean checkout gave the same layout and views and SIGNOFF PASS again.
 | static IR drop | at most 3% a rail at the worst of six offsets | VDD 2.43% at the worst of six offsets (24 um), VSS at most 2.22% | 2.43% VDD | `make ir-offsets`, sign-off `ir`, run 18 |
 | hand-off views | read by a chip top at 833 ps, SS, TT and FF | 159 of 159 items; 162 of 162 balanced to release 1.0 | the same counts | `make handoff-test`, run 18 |
 | abstract | the grade's | size, 349 signal pins and metal obstructions the same; implant obstructions differ | | `make lef-pins`, run 18 |
-| throughput | the locked goals | 655, 174, 7 cycles | the same | sign-off `bench`, run 18 |
+| throughput, loop | the locked goals | 655, 174 cycles; **loop missed, 12 cycles** on the workload's loop cases (7 on the chain alone) | the same | sign-off `bench`, run 18; loop, run 20 |
 
-The fast grade's open item on the models' clock latency (4.9 ps against 5 ps at FF) holds for
-the recovered grade too, since its clock tree is the grade's.
+The fast grade's open items hold for the recovered grade too: the neighbor loop and the record
+hang of revision 1's RTL, and the models' clock latency (4.9 ps against 5 ps at FF), since its
+clock tree is the grade's.
+
+### Mended layout
+
+The mended layout is revision 1 with the neighbor unit's mend (`eco/neighbor_mend.patch`),
+laid out at 1.0 GHz with release 1.0's settings on release 1.0's outline, ports, pin positions
+and pin order (`flow/mend.mk`), with its own sign-off configuration,
+`signoff/currant_msu_mend.toml`. Its figures come from run 20: the layout of commit `c38a659`,
+signed off with `--record` (SIGNOFF PASS, 31 passed), beside release 1.0's from run 09.
+
+| Target | Limit | Mended layout | Release 1.0 | Run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 31 passed, 3 not applicable | PASS (run 09) | run 20 |
+| neighbor loop | at most 8 cycles | 8 cycles on the workload's loop cases (7 on the chain and the handovers, 8 for the 32x32 behind two back-to-back 8x8 writebacks) | 12, missed | sign-off `bench`, run 20 |
+| waiting block after the record runs on | starts | starts; `wb_sweep` passes | hangs | sign-off `bench`, run 20 |
+| 32x32, 16x16 throughput | at most 700, 200 cycles | 652, 172 cycles (mixed 441.7) | 655, 174 (441.4) | sign-off `bench`, run 20 |
+| setup, `func`, SS | slack >= 0 | +23.6 ps (TT +146.1, FF +184.9), TNS 0 | +19.5 ps | sign-off, run 20 |
+| hold, `func` | slack >= 0, at least +6 ps at FF | +8.0 ps at FF (TT +16.5, SS +26.1) | +9.2 ps | sign-off, run 20 |
+| `shift` | setup and hold met | +5,664.3 ps setup at SS, +8.0 ps hold at FF | +5,654.7, +9.2 ps | sign-off, run 20 |
+| outline, ports, pins, pin order | release 1.0's | the same; the abstract's 349 signal pins and 69 straps a net equal release 1.0's | | sign-off `frozen`, `make lef-pins`, run 20 |
+| clock tree | slew at most 60 ps, port skew within limits | latency 224.5 ps, skew 34.1 ps, port skew 21.8 ps, slew 29.9 ps at SS | 229.6, 23.4, 16.3, 32.0 ps | sign-off `clocks`, run 20 |
+| clock insertion | within 10 ps of release 1.0's | +0.4, +0.9, +1.1 ps at SS, TT, FF | | `make handoff-test HANDOFF_BALANCE=views`, run 20 |
+| routing | M2 to M7, no violation | 0 router markers, 0 DRC, LVS clean | the same | sign-off, run 20 |
+| placed instances | at most 100,000 | 72,878 placed, of which 1,054 spare cells; 64,820 synthesized | 71,499; 63,101 | sign-off, run 20 |
+| die area and utilization | at most 41,225 um2 | 41,224.5 um2, 56.4% final | 41,224.5 um2, 55.8% | sign-off, run 20 |
+| SLVT share, every stage | at most 28% | at most 4.3% (global route to the ECO), 1.9% final | at most 0.9%, 0.3% | `make vt-mix-stages`, run 20 |
+| RVT share after recovery | at least 35% | 92.5% | 92.4% | `make vt-mix-stages`, run 20 |
+| leakage, TT, standard cells | reported | 40.86 uW before recovery, 21.69 uW after | 24.11, 15.40 uW | Vt recovery report, run 20 |
+| power, TT, workload | reported | 76.85 mW, of which 52.62 mW in the RAMs and 1.05 mW leakage | 77.91 mW | sign-off, run 20 |
+| idle power, TT | at most 15% of workload | 6.0% (1.956 mW against 32.337 mW) | 6.3% | `make idle-power`, run 20 |
+| static IR drop | at most 3% a rail, at any offset of the chip's M8 | VDD 2.87% (20.1 mV) at the worst offset (24 um), VSS at most 2.58% (4 um); every one of six offsets passes | 2.87% | sign-off `ir`, `make ir-offsets`, run 20 |
+| scan | 8 chains within one flop, shift works | 1,468 to 1,469 flops, every chain passes | 1,435 to 1,436 | `make scan-shift`, run 20 |
+| four-state reset | no unknown control output after reset | passes on the RTL and the final netlist | the same | `make xcheck`, `make xcheck-netlist`, run 20 |
+| hand-off views | read by a chip top, budgets met | 159 of 159 items; 162 of 162 in a top balanced to release 1.0 | 106 of 106 | `make handoff-test`, run 20 |
+| coverage, mutants | 90%; 85% of all, 70% of control | 100% and 100%; 93.3% and 90.0% (the decoder's `have_left` survivor, as in release 1.0) | the same | sign-off, run 20 |
 
 ## Running it
 
@@ -190,7 +249,7 @@ Make `build/` a link to a roomy folder first, for example
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and script tests, the four-state check, the mutant 108 hazard proof, the flow through placement with its checks, the equivalence proof, the sign-off function checks (lock, design, bench, coverage, mutants), the early sign-off of the placed layout, the scan shift on the placed netlist and the hand-off test of the committed views (about 14 minutes) |
+| `make ci` | the test command: model and script tests, the four-state check, the mutant 108 hazard proof, the flow through placement with its checks, the equivalence proof, the sign-off function checks (lock, design, bench, coverage, mutants) of release 1.0's sources, whose failures `signoff/pending` lists, and of the mended sources, the early sign-off of the placed layout, the scan shift on the placed netlist and the hand-off test of the committed views (about 15 minutes) |
 | `bash .ci/run` | installs what `make ci` needs and runs it, as CI does |
 | `make test` | the model and script tests (`pytest tests`) |
 | `make bench`, `make bench-verilator` | every testbench run in the simulator or in Verilator |
@@ -204,15 +263,17 @@ Make `build/` a link to a roomy folder first, for example
 | `make handoff-test` | times two blocks on the committed views of both revisions in a small top at SS, TT and FF (under two minutes) |
 | `make eco-rev1` | release 1.0's layout, then revision 1: checks the release DEF's sha256, patches a copy of the sources, synthesizes it, plans the change from spare gates, routes it and writes `build/eco/` |
 | `make eco-checks` | revision 1's views and the project's own checks of its layout |
-| `make ir-offsets` | the sign-off's IR check with the chip's M8 rows at six offsets (about 30 minutes, 30 GB); `GRADE=fast` for the fast grade |
+| `make ir-offsets` | the sign-off's IR check with the chip's M8 rows at six offsets (about 30 minutes, 30 GB); `GRADE=fast` for the fast grade, `GRADE=mend IR_SOURCES=signoff/currant_msu.release.toml` for the mended layout, which has release 1.0's grid |
 | `make fast` | release 1.0's layout, then the fast grade: revision 1's sources at 833 ps on release 1.0's outline and pins, into `build/fast/` |
+| `make mend` | release 1.0's layout, then the mended layout: checks the release DEF's sha256, patches a copy of the sources with revision 1's and the neighbor mend's patches, and runs the whole flow at 1.0 GHz on release 1.0's outline and pins into `build/mend/` |
+| `make mend-checks` | the mended layout's views and the project's own checks of it, as for the fast grade |
 | `make fast-recovery` | the fast grade, then its leakage recovery: checks the grade DEF's sha256, swaps Vt by slack at SS, checks the swaps in rounds at SS and FF, and writes `build/fast_recovery/` |
 | `make recovery-checks` | the recovered grade's views and the project's own checks of it; `make recovery-layers FLOW_DIR=build/fast_recovery` compares its GDS with the grade's layer by layer; `make recovery-correlation` reads the flow's and the stage's endpoint slacks against the sign-off's |
 | `make fast-checks` | the fast grade's views and the project's own checks of it, including `make vt-mix-stages` and `make lef-pins` |
 | `make path-groups` | failing setup endpoints of a stage at SS, grouped by start and end unit (`PATHS_STAGE`, `PATHS_PARASITICS`, `PATHS_DETAIL`) |
 | `make mutant-proof`, `make mutant-proof-decoder`, `make mutant-proof-pair` | try to prove the surviving mutant equivalent on the unit, the decoder alone and the decoder with its reader (none succeeds) |
 | `make mutant-hazard` | proves in SymbiYosys that the register that mutant 108 changes is never read while it may differ, covers the case, and checks that a control patch fails the proof (about 10 s) |
-| `make signoff` | every stage to GDS for release 1.0, revision 1, the fast grade and the recovered grade, their views, the project's own checks and the hand-off tests, then `signoff run` on `signoff/currant_msu_fast_recovery.toml`, `signoff/currant_msu.toml`, `signoff/currant_msu_eco.toml` and `signoff/currant_msu_fast.toml`, one after the other (logs `signoff_fast_recovery.log`, `signoff_release_1_0.log`, `signoff_revision_1.log` and `signoff_fast_grade.log` in `build/flow/logs/`); add `SIGNOFF_ARGS=--release` for the release bars, which compare the figures with `runs/signoff.csv`; after a change that moves them, renew that file first with a run of its own under `--record` |
+| `make signoff` | every stage to GDS for release 1.0, revision 1, the fast grade, the recovered grade and the mended layout, their views, the project's own checks and the hand-off tests, then `signoff run` on `signoff/currant_msu_mend.toml`, `signoff/currant_msu_fast_recovery.toml`, `signoff/currant_msu.toml`, `signoff/currant_msu_eco.toml` and `signoff/currant_msu_fast.toml`, one after the other (logs `signoff_mend.log`, `signoff_fast_recovery.log`, `signoff_release_1_0.log`, `signoff_revision_1.log` and `signoff_fast_grade.log` in `build/flow/logs/`); add `SIGNOFF_ARGS=--release` for the release bars, which compare the figures with `runs/signoff.csv`; after a change that moves them, renew that file first with a run of its own under `--record` |
 | `python3 -m model.gen_cases` | regenerates the test cases in `tests/cases/` from the reference model |
 
 A stage of the flow runs again only when the content of its inputs changes. Keep `THREADS=4`:
@@ -277,8 +338,24 @@ Closed:
   proof (see the test cases' README). The equivalence proofs on the unit and on its parts stay
   undecided or end on input sequences that the unit cannot produce.
 
+- The mended layout (run 20): the neighbor loop within 8 cycles behind back-to-back writebacks,
+  at a handover and after a reset, and a waiting block that starts however far the record runs
+  on, as one patch on revision 1's sources, laid out once at 1.0 GHz on release 1.0's outline
+  and pins and signed off in its own configuration. The workload's loop figure and the
+  `wb_sweep` run now measure both faults.
+- The interface's rules on the readies after reset, the order of command packets, prompt
+  command beats, a mask load cut by a reset, unknown command types, source and inter headers,
+  the readies of an idle unit, scan shift and a block's start latency (F + 10 cycles).
+
 Open:
 
+- Every layout of releases 1.0 to 1.3 misses the neighbor loop (12 cycles against 8) and hangs
+  once the record runs 128 or more past a waiting block's writeback. Their sign-off at this
+  commit fails at the bench and at what follows from it, as `signoff/pending` lists. The mended
+  layout carries the mend but is not yet part of a release, and it sends 1 in the revision
+  field like revision 1, so firmware cannot tell the two apart by the field.
+- The workload's loop figure has no block whose awaited writeback is the first after a reset;
+  that case was measured only by the directed runs of run 20 (8 cycles on the mended RTL).
 - The sign-off `rtl` check leaves about 1,280 lane registers (`u_lane*.blend_q`) to
   20,000 random cycles instead of a proof, as its own note says.
 - The IR margin is 0.13 points at the worst feed offset, for the assumed chip grid
