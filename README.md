@@ -43,9 +43,9 @@ neighbor loop and starts a waiting block however far the record runs on, which e
 above misses (see the release 1.0 table). It is signed off in its own configuration (run 20)
 and is not yet part of a release. Its RTL change is
 [eco/neighbor_mend.patch](eco/neighbor_mend.patch), applied after revision 1's patch to a copy
-in `build/mend/src`. It is a new layout run of the patched sources, so it uses none of revision
-1's ECO scripts (`flow/eco.mk` and what it names), the fast grade's settings and hooks or the
-recovery (`flow/recovery.mk`). Those stay in the tree for their own layouts, which `make
+in `build/mend/src` by `scripts/eco_source.py`. It is a new layout run of the patched sources,
+so it uses none of revision 1's spare-gate ECO stages (`eco-stages` in `flow/eco.mk` and the
+scripts they name), the fast grade's settings and hooks or the recovery (`flow/recovery.mk`). Those stay in the tree for their own layouts, which `make
 signoff` rebuilds, and stay out of `make ci`; at commit `0896d49` they rebuilt their
 layouts to the released DEF (run 20).
 
