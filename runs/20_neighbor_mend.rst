@@ -266,5 +266,15 @@ is ``fast_abstract_not_release``, whose command reads the grade's built views, w
 had not made. With the power rows in, the function checks that ``make ci`` runs on release
 1.0's sources end with SIGNOFF PARTIAL and every failure open.
 
-What was not run: the full sign-off of the four older layouts at this commit (their layout
-checks read nothing that changed), and the sign-off of the mended layout under ``--release``.
+A full ``signoff run signoff/currant_msu.toml`` on release 1.0's layout at commit ``72dda7f``,
+after its views and checks were rebuilt, gave 23 passed, with bench, coverage, mutants,
+gatesim, power and goals open, and failed two checks that the rows did not cover yet: ``ir``,
+whose drop analysis takes its power from the failing workload run, and ``record``, for which five
+recorded figures went unmeasured. Every other check passed as in run 09, setup +19.5 ps and hold
++9.2 ps among them. ``signoff/pending`` now lists both for the four older configurations, and a
+run of ``power`` and ``ir`` on revision 1's layout then ended with both open. The full sign-off
+of revision 1, the fast grade and the recovered grade was not run at this commit.
+
+What was not run: the full sign-off of revision 1, the fast grade and the recovered grade at
+this commit (their layout checks read nothing that changed), and the sign-off of the mended
+layout under ``--release``.

@@ -95,7 +95,8 @@ and its known limits.
 With the present test cases the testbench's `workload` and `wb_sweep` runs fail on the release
 RTL, which every layout of releases 1.0 to 1.3 carries. The sign-off of those layouts therefore
 fails at the bench, at the checks that need every run to pass (gate-level simulation, coverage,
-mutants) and at the goals whose figures the stopped `workload` run does not print, as
+mutants), at power, IR and the record of figures, which take the workload run's activity or
+figures, and at the goals whose figures the stopped `workload` run does not print, as
 `signoff/pending` lists. Their other figures, the coverage and mutant scores above included,
 come from runs with the cases of their time. The mended layout below carries the mend.
 
