@@ -234,6 +234,7 @@ def case_wb_sweep():
     add_writeback_traffic(case)
     add_handover_sweep(case)
     add_record_run_past(case)
+    add_record_run_past_input_stage(case)
     return case
 
 
@@ -524,6 +525,29 @@ def add_record_run_past(case):
     # hold the first block's source until the last writeback is in, so that the waiting block
     # becomes active only after the record has passed its writeback by 130
     # Neither block reads a neighbor, so the model may take their pixels ahead of the writebacks.
+    case.hold_source(ahead, case.count("wb"))
+
+
+def add_record_run_past_input_stage(case):
+    """Two block commands that wait in the input stage of cmd while the record runs 128 past.
+
+    Both blocks ahead hold a slot, the first with its source held, so the third block command
+    waits at the head of the input stage and the fourth behind it. The record holds the awaited
+    writeback when both are taken, and the 128 writebacks that follow run it to where the modulo
+    comparison reads it as not reached."""
+    awaited = case.writeback(2464, 32, 8)
+    ahead = case.block(16, 0, 0, have_above=False, have_left=False)
+    case.block(8, 0, 0, have_above=False, have_left=False)
+    for _ in range(2):
+        case.block(8, 0, 0, have_above=False, have_left=False, wait=awaited,
+                   after_wb=case.count("wb"))
+
+    # send the writebacks away from every block once both waiting commands are in
+    released = case.count("cmd")
+    for k in range(128):
+        case.writeback(64 + 8 * k, 32 + 8 * (k % 4), 8, after_cmd=released)
+
+    # Neither block ahead reads a neighbor, so the model may take its pixels ahead of the writebacks.
     case.hold_source(ahead, case.count("wb"))
 
 
