@@ -1,6 +1,49 @@
+--- a/rtl/currant_msu.sv
++++ b/rtl/currant_msu.sv
+@@ -43,6 +43,7 @@
+   logic        cmd_beat_ready;
+   logic [63:0] cmd_beat;
+   logic        cmd_pending;
++  logic        cmd_take;
+   logic        src_take;
+   logic        src_allow;
+   logic        inter_take;
+@@ -70,7 +71,7 @@
+     .out_ready(cmd_beat_ready),
+     .out_data (cmd_beat),
+     .pending  (cmd_pending),
+-    .port_take()
++    .port_take(cmd_take)
+   );
+ 
+   /* verilator lint_off PINCONNECTEMPTY */
+@@ -293,6 +294,11 @@
+     .wb_pending     (wb_pending),
+     .record_set     (record_set),
+     .record_value   (record_value),
++    .cmd_take       (cmd_take),
++    .cmd_port_seq   (cmd_data[47:40]),
++    .cmd_beat_valid (cmd_beat_valid),
++    .cmd_beat_ready (cmd_beat_ready),
++    .cmd_beat_seq   (cmd_beat[47:40]),
+     .slot_valid     (slot_valid),
+     .slot_x         (slot_x),
+     .slot_y         (slot_y),
 --- a/rtl/msu_neighbor.sv
 +++ b/rtl/msu_neighbor.sv
-@@ -101,10 +101,8 @@
+@@ -10,6 +10,11 @@
+   input  logic             wb_pending,
+   input  logic             record_set,
+   input  logic [7:0]       record_value,
++  input  logic             cmd_take,
++  input  logic [7:0]       cmd_port_seq,
++  input  logic             cmd_beat_valid,
++  input  logic             cmd_beat_ready,
++  input  logic [7:0]       cmd_beat_seq,
+   input  logic [1:0]       slot_valid,
+   input  logic [1:0][11:3] slot_x,
+   input  logic [1:0][5:3]  slot_y,
+@@ -101,10 +106,8 @@
    logic wb_gate_enable;
    logic wclk;
    read_kind_t read_kind_q;
@@ -12,7 +55,7 @@
  
    msu_clock_gate u_gate_wb (
      .clk        (clk),
-@@ -192,14 +190,17 @@
+@@ -192,14 +195,17 @@
    end
  
    // Prefetch the other half of the word that an 8x8 bottom row lands in
@@ -32,7 +75,7 @@
        drain_busy_q <= complete & (wb_size_q != 2'd1);
      end
    end
-@@ -271,21 +272,64 @@
+@@ -271,21 +277,95 @@
      endcase
    end
  
@@ -40,21 +83,56 @@
 -  // Reads may start once every writeback before the awaited one is in the stores, which is
 -  // known from the record or from the awaited writeback being the one in progress.
 +  // Hold whether each slot's awaited writeback is in
-+  // The record is compared with a slot's wait_seq only as its command arrives and as the record
-+  // moves, and the result is held until the slot empties, because a record that runs 128 or more
-+  // past wait_seq reads as not reached again.
++  // The record is compared with a block's wait_seq from the edge at which cmd takes its command
++  // and at every record change after it, and the result is held until its slot empties, because
++  // a record that runs 128 or more past wait_seq reads as not reached again.
    function automatic logic reached(input logic [7:0] record, input logic [7:0] awaited);
      return 8'(record - awaited) < 8'd128;
    endfunction
  
 -  logic order_ok;
 -  logic drained;
++  // Follow the command beats in the input stage of cmd
++  // A block command may wait there for a slot, at the head and in the skid entry behind it. The
++  // flags follow the beats as the skid moves them, and the head's flag of the cycle in which the
++  // decoder takes a block command is carried into its slot.
++  logic       cmd_head_free;
++  logic       cmd_head_reached;
++  logic       cmd_head_reached_q;
++  logic       cmd_skid_reached;
++  logic       cmd_skid_reached_q;
++  logic       cmd_skid_valid_q;
++  logic [7:0] cmd_skid_seq_q;
++  logic       cmd_taken_reached_q;
++
++  assign cmd_head_free    = ~cmd_beat_valid | cmd_beat_ready;
++  assign cmd_head_reached = cmd_head_reached_q | (record_valid_d & reached(record_d, cmd_beat_seq));
++  assign cmd_skid_reached = cmd_skid_reached_q | (record_valid_d & reached(record_d, cmd_skid_seq_q));
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      cmd_head_reached_q  <= 1'b0;
++      cmd_skid_reached_q  <= 1'b0;
++      cmd_skid_valid_q    <= 1'b0;
++      cmd_taken_reached_q <= 1'b0;
++    end else begin
++      cmd_head_reached_q  <= cmd_head_free ? (cmd_skid_valid_q & cmd_skid_reached) : cmd_head_reached;
++      cmd_skid_reached_q  <= ~cmd_head_free & cmd_skid_valid_q & cmd_skid_reached;
++      cmd_skid_valid_q    <= ~cmd_head_free & (cmd_skid_valid_q | cmd_take);
++      cmd_taken_reached_q <= cmd_beat_valid & cmd_head_reached;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!cmd_head_free && cmd_take) begin
++      cmd_skid_seq_q <= cmd_port_seq;
++    end
++  end
++
 +  logic [1:0] slot_seen_q;
 +  logic [1:0] reached_q;
 +  logic [1:0] reached_now;
 +  logic [1:0] reached_d;
-+  logic [7:0] record_last_q;
-+  logic       record_last_valid_q;
  
 -  assign drained  = ~complete & ~drain_busy_q;
 -  assign order_ok = ~owner_wait
@@ -64,7 +142,7 @@
 +  always_comb begin
 +    for (int slot = 0; slot < 2; slot++) begin
 +      reached_now[slot] = reached_q[slot]
-+                        | (~slot_seen_q[slot] & record_last_valid_q & reached(record_last_q, slot_wait_seq[slot]))
++                        | (~slot_seen_q[slot] & cmd_taken_reached_q)
 +                        | (record_valid_q & reached(record_q, slot_wait_seq[slot]));
 +      reached_d[slot]   = slot_valid[slot]
 +                        & (reached_now[slot] | (record_valid_d & reached(record_d, slot_wait_seq[slot])));
@@ -73,15 +151,11 @@
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      slot_seen_q         <= 2'b00;
-+      reached_q           <= 2'b00;
-+      record_last_q       <= 8'd0;
-+      record_last_valid_q <= 1'b0;
++      slot_seen_q <= 2'b00;
++      reached_q   <= 2'b00;
 +    end else begin
-+      slot_seen_q         <= slot_valid;
-+      reached_q           <= reached_d;
-+      record_last_q       <= record_q;
-+      record_last_valid_q <= record_valid_q;
++      slot_seen_q <= slot_valid;
++      reached_q   <= reached_d;
 +    end
 +  end
 +
@@ -107,7 +181,7 @@
  
    // Forward the awaited writeback straight into the neighbor registers
    logic forward;
-@@ -293,15 +337,77 @@
+@@ -293,15 +373,77 @@
    assign forward      = complete & own_q & owner_wait & (wb_seq_q == owner_wait_seq);
    assign loop_forward = forward;
  
@@ -119,7 +193,8 @@
 +  // Retire the slot that leaves the lanes
 +  // It stays valid until its buffers are read, and must not be read for again.
 +  logic [1:0] retired_q;
-+
+ 
+-  assign load_go = own_q & ~load_started_q & drained & order_ok;
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      retired_q <= 2'b00;
@@ -129,21 +204,20 @@
 +      end
 +    end
 +  end
-+
+ 
+-  // Give the above line RAM to the drain first, then the prefetch, then the owner's reads
 +  // Drop the reads of a waiting slot whose writeback completes before it owns the registers
 +  // Its forward went to the RAM instead, so the slot reads again once the drain is in.
 +  logic [1:0] kill;
 +  logic [1:0] kill_q;
- 
--  assign load_go = own_q & ~load_started_q & drained & order_ok;
++
 +  always_comb begin
 +    for (int slot = 0; slot < 2; slot++) begin
 +      kill[slot] = complete & slot_wait[slot] & (wb_seq_q == slot_wait_seq[slot])
 +                 & ~(own_q & (owner_slot_q == 1'(slot)));
 +    end
 +  end
- 
--  // Give the above line RAM to the drain first, then the prefetch, then the owner's reads
++
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      kill_q <= 2'b00;
@@ -192,7 +266,7 @@
    logic         write_first;
    logic         ram_write;
    logic         ram_read_prefetch;
-@@ -312,15 +418,18 @@
+@@ -312,15 +454,18 @@
  
    assign write_first       = complete & (wb_size_q != 2'd0);
    assign ram_write         = write_first | drain_busy_q;
@@ -215,7 +289,7 @@
      if (drain_busy_q && wb_size_q == 2'd2) begin
        ram_addr  = wb_x_q[11:4] + 8'd1;
        ram_wdata = {bottom_q[3], bottom_q[2]};
-@@ -342,53 +451,78 @@
+@@ -342,53 +487,78 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        read_kind_q    <= READ_NONE;
@@ -310,7 +384,7 @@
      if (load_go) begin
        group_done_d[7:4] = 4'b1111;
      end
-@@ -400,6 +534,8 @@
+@@ -400,6 +570,8 @@
        group_done_d  = 8'd0;
        group_final_d = 8'd0;
      end
@@ -319,7 +393,7 @@
    end
  
    always_ff @(posedge clk) begin
-@@ -418,7 +554,7 @@
+@@ -418,7 +590,7 @@
  
    assign ready_next = own_q & ~drop_owner
                      & ((group_done_d | ~{owner_groups, owner_groups}) == 8'hff)
@@ -328,7 +402,7 @@
    assign settle_d   = !ready_next ? 2'd0 : (settle_q == 2'd3) ? 2'd3 : settle_q + 2'd1;
  
    always_ff @(posedge clk) begin
-@@ -431,7 +567,8 @@
+@@ -431,7 +603,8 @@
  
    // Gate the neighbor clock
    // The gate stays open while a block loads or waits, for the two cycles that the DC sum
@@ -338,7 +412,7 @@
    logic enable_q;
    logic gate_enable;
    logic gclk;
-@@ -440,7 +577,7 @@
+@@ -440,7 +613,7 @@
      if (!rst_n) begin
        enable_q <= 1'b0;
      end else begin
@@ -347,7 +421,7 @@
      end
    end
  
-@@ -480,25 +617,31 @@
+@@ -480,25 +653,31 @@
      end
    end
  
@@ -392,7 +466,7 @@
    // Load or forward the left neighbors
    // The block's row groups are aligned to its size, so group g adds g to the low bits only.
    always_ff @(posedge gclk) begin
-@@ -582,7 +725,7 @@
+@@ -582,7 +761,7 @@
    assign dc_value = dc_value_q;
  
    // Check the RAM port
