@@ -1,31 +1,67 @@
 --- a/rtl/currant_msu.sv
 +++ b/rtl/currant_msu.sv
-@@ -43,6 +43,7 @@
+@@ -43,6 +43,8 @@
    logic        cmd_beat_ready;
    logic [63:0] cmd_beat;
    logic        cmd_pending;
-+  logic        cmd_take;
++  logic        cmd_held_valid;
++  logic [63:0] cmd_held;
    logic        src_take;
    logic        src_allow;
    logic        inter_take;
-@@ -70,7 +71,7 @@
+@@ -70,7 +72,9 @@
      .out_ready(cmd_beat_ready),
      .out_data (cmd_beat),
      .pending  (cmd_pending),
 -    .port_take()
-+    .port_take(cmd_take)
++    .port_take(),
++    .held_valid(cmd_held_valid),
++    .held_data(cmd_held)
    );
  
    /* verilator lint_off PINCONNECTEMPTY */
-@@ -293,6 +294,11 @@
+@@ -86,7 +90,9 @@
+     .out_ready(src_beat_ready),
+     .out_data (src_beat),
+     .pending  (),
+-    .port_take(src_take)
++    .port_take(src_take),
++    .held_valid(),
++    .held_data()
+   );
+ 
+   msu_skid u_inter_skid (
+@@ -101,7 +107,9 @@
+     .out_ready(inter_beat_ready),
+     .out_data (inter_beat),
+     .pending  (),
+-    .port_take(inter_take)
++    .port_take(inter_take),
++    .held_valid(),
++    .held_data()
+   );
+   /* verilator lint_on PINCONNECTEMPTY */
+ 
+@@ -117,7 +125,9 @@
+     .out_ready(wb_beat_ready),
+     .out_data (wb_beat),
+     .pending  (wb_pending),
+-    .port_take()
++    .port_take(),
++    .held_valid(),
++    .held_data()
+   );
+ 
+   // Decode command packets
+@@ -293,6 +303,11 @@
      .wb_pending     (wb_pending),
      .record_set     (record_set),
      .record_value   (record_value),
-+    .cmd_take       (cmd_take),
-+    .cmd_port_seq   (cmd_data[47:40]),
 +    .cmd_beat_valid (cmd_beat_valid),
 +    .cmd_beat_ready (cmd_beat_ready),
 +    .cmd_beat_seq   (cmd_beat[47:40]),
++    .cmd_held_valid (cmd_held_valid),
++    .cmd_held_seq   (cmd_held[47:40]),
      .slot_valid     (slot_valid),
      .slot_x         (slot_x),
      .slot_y         (slot_y),
@@ -35,11 +71,11 @@
    input  logic             wb_pending,
    input  logic             record_set,
    input  logic [7:0]       record_value,
-+  input  logic             cmd_take,
-+  input  logic [7:0]       cmd_port_seq,
 +  input  logic             cmd_beat_valid,
 +  input  logic             cmd_beat_ready,
 +  input  logic [7:0]       cmd_beat_seq,
++  input  logic             cmd_held_valid,
++  input  logic [7:0]       cmd_held_seq,
    input  logic [1:0]       slot_valid,
    input  logic [1:0][11:3] slot_x,
    input  logic [1:0][5:3]  slot_y,
@@ -75,7 +111,7 @@
        drain_busy_q <= complete & (wb_size_q != 2'd1);
      end
    end
-@@ -271,21 +277,95 @@
+@@ -271,21 +277,85 @@
      endcase
    end
  
@@ -93,52 +129,42 @@
 -  logic order_ok;
 -  logic drained;
 +  // Follow the command beats in the input stage of cmd
-+  // A block command may wait there for a slot, at the head and in the skid entry behind it. The
-+  // flags follow the beats as the skid moves them, and the head's flag of the cycle in which the
-+  // decoder takes a block command is carried into its slot.
-+  logic       cmd_head_free;
-+  logic       cmd_head_reached;
-+  logic       cmd_head_reached_q;
-+  logic       cmd_skid_reached;
-+  logic       cmd_skid_reached_q;
-+  logic       cmd_skid_valid_q;
-+  logic [7:0] cmd_skid_seq_q;
-+  logic       cmd_taken_reached_q;
++  // A block command may wait there for a slot, at the head and in the skid entry behind it. Each
++  // beat's flag starts at the edge at which cmd takes it and follows the beat as the skid moves
++  // it. The head's flag of the cycle in which the decoder takes a block command goes into its slot.
++  logic cmd_head_free;
++  logic cmd_head_reached;
++  logic cmd_head_reached_q;
++  logic cmd_held_reached;
++  logic cmd_held_reached_q;
++  logic cmd_taken_reached_q;
 +
 +  assign cmd_head_free    = ~cmd_beat_valid | cmd_beat_ready;
 +  assign cmd_head_reached = cmd_head_reached_q | (record_valid_d & reached(record_d, cmd_beat_seq));
-+  assign cmd_skid_reached = cmd_skid_reached_q | (record_valid_d & reached(record_d, cmd_skid_seq_q));
++  assign cmd_held_reached = cmd_held_reached_q | (record_valid_d & reached(record_d, cmd_held_seq));
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      cmd_head_reached_q  <= 1'b0;
-+      cmd_skid_reached_q  <= 1'b0;
-+      cmd_skid_valid_q    <= 1'b0;
++      cmd_held_reached_q  <= 1'b0;
 +      cmd_taken_reached_q <= 1'b0;
 +    end else begin
-+      cmd_head_reached_q  <= cmd_head_free ? (cmd_skid_valid_q & cmd_skid_reached) : cmd_head_reached;
-+      cmd_skid_reached_q  <= ~cmd_head_free & cmd_skid_valid_q & cmd_skid_reached;
-+      cmd_skid_valid_q    <= ~cmd_head_free & (cmd_skid_valid_q | cmd_take);
++      cmd_head_reached_q  <= cmd_head_free ? (cmd_held_valid & cmd_held_reached) : cmd_head_reached;
++      cmd_held_reached_q  <= ~cmd_head_free & cmd_held_valid & cmd_held_reached;
 +      cmd_taken_reached_q <= cmd_beat_valid & cmd_head_reached;
 +    end
 +  end
-+
-+  always_ff @(posedge clk) begin
-+    if (!cmd_head_free && cmd_take) begin
-+      cmd_skid_seq_q <= cmd_port_seq;
-+    end
-+  end
-+
-+  logic [1:0] slot_seen_q;
-+  logic [1:0] reached_q;
-+  logic [1:0] reached_now;
-+  logic [1:0] reached_d;
  
 -  assign drained  = ~complete & ~drain_busy_q;
 -  assign order_ok = ~owner_wait
 -                  | (record_valid_q & reached(record_q, owner_wait_seq))
 -                  | (record_valid_q & (record_q == owner_wait_seq - 8'd1))
 -                  | ((wb_state_q != WB_HEADER) & (wb_seq_q == owner_wait_seq));
++  logic [1:0] slot_seen_q;
++  logic [1:0] reached_q;
++  logic [1:0] reached_now;
++  logic [1:0] reached_d;
++
 +  always_comb begin
 +    for (int slot = 0; slot < 2; slot++) begin
 +      reached_now[slot] = reached_q[slot]
@@ -181,7 +207,7 @@
  
    // Forward the awaited writeback straight into the neighbor registers
    logic forward;
-@@ -293,15 +373,77 @@
+@@ -293,15 +363,77 @@
    assign forward      = complete & own_q & owner_wait & (wb_seq_q == owner_wait_seq);
    assign loop_forward = forward;
  
@@ -193,8 +219,7 @@
 +  // Retire the slot that leaves the lanes
 +  // It stays valid until its buffers are read, and must not be read for again.
 +  logic [1:0] retired_q;
- 
--  assign load_go = own_q & ~load_started_q & drained & order_ok;
++
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      retired_q <= 2'b00;
@@ -204,20 +229,21 @@
 +      end
 +    end
 +  end
- 
--  // Give the above line RAM to the drain first, then the prefetch, then the owner's reads
++
 +  // Drop the reads of a waiting slot whose writeback completes before it owns the registers
 +  // Its forward went to the RAM instead, so the slot reads again once the drain is in.
 +  logic [1:0] kill;
 +  logic [1:0] kill_q;
-+
+ 
+-  assign load_go = own_q & ~load_started_q & drained & order_ok;
 +  always_comb begin
 +    for (int slot = 0; slot < 2; slot++) begin
 +      kill[slot] = complete & slot_wait[slot] & (wb_seq_q == slot_wait_seq[slot])
 +                 & ~(own_q & (owner_slot_q == 1'(slot)));
 +    end
 +  end
-+
+ 
+-  // Give the above line RAM to the drain first, then the prefetch, then the owner's reads
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      kill_q <= 2'b00;
@@ -266,7 +292,7 @@
    logic         write_first;
    logic         ram_write;
    logic         ram_read_prefetch;
-@@ -312,15 +454,18 @@
+@@ -312,15 +444,18 @@
  
    assign write_first       = complete & (wb_size_q != 2'd0);
    assign ram_write         = write_first | drain_busy_q;
@@ -289,7 +315,7 @@
      if (drain_busy_q && wb_size_q == 2'd2) begin
        ram_addr  = wb_x_q[11:4] + 8'd1;
        ram_wdata = {bottom_q[3], bottom_q[2]};
-@@ -342,53 +487,78 @@
+@@ -342,53 +477,78 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        read_kind_q    <= READ_NONE;
@@ -384,7 +410,7 @@
      if (load_go) begin
        group_done_d[7:4] = 4'b1111;
      end
-@@ -400,6 +570,8 @@
+@@ -400,6 +560,8 @@
        group_done_d  = 8'd0;
        group_final_d = 8'd0;
      end
@@ -393,7 +419,7 @@
    end
  
    always_ff @(posedge clk) begin
-@@ -418,7 +590,7 @@
+@@ -418,7 +580,7 @@
  
    assign ready_next = own_q & ~drop_owner
                      & ((group_done_d | ~{owner_groups, owner_groups}) == 8'hff)
@@ -402,7 +428,7 @@
    assign settle_d   = !ready_next ? 2'd0 : (settle_q == 2'd3) ? 2'd3 : settle_q + 2'd1;
  
    always_ff @(posedge clk) begin
-@@ -431,7 +603,8 @@
+@@ -431,7 +593,8 @@
  
    // Gate the neighbor clock
    // The gate stays open while a block loads or waits, for the two cycles that the DC sum
@@ -412,7 +438,7 @@
    logic enable_q;
    logic gate_enable;
    logic gclk;
-@@ -440,7 +613,7 @@
+@@ -440,7 +603,7 @@
      if (!rst_n) begin
        enable_q <= 1'b0;
      end else begin
@@ -421,7 +447,7 @@
      end
    end
  
-@@ -480,25 +653,31 @@
+@@ -480,25 +643,31 @@
      end
    end
  
@@ -466,7 +492,7 @@
    // Load or forward the left neighbors
    // The block's row groups are aligned to its size, so group g adds g to the low bits only.
    always_ff @(posedge gclk) begin
-@@ -582,7 +761,7 @@
+@@ -582,7 +751,7 @@
    assign dc_value = dc_value_q;
  
    // Check the RAM port
@@ -474,4 +500,26 @@
 +  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1) !(ram_write && prefetch))
      else $error("msu_neighbor: prefetch collides with a drain write");
  
+ endmodule
+--- a/rtl/msu_skid.sv
++++ b/rtl/msu_skid.sv
+@@ -14,7 +14,9 @@
+   input  logic             out_ready,
+   output logic [WIDTH-1:0] out_data,
+   output logic             pending,
+-  output logic             port_take
++  output logic             port_take,
++  output logic             held_valid,
++  output logic [WIDTH-1:0] held_data
+ );
+ 
+   logic             main_valid_q;
+@@ -77,4 +79,8 @@
+   assign pending   = main_valid_q | take;
+   assign port_take = take;
+ 
++  // Show the beat in the skid entry, which is next behind the one at the output
++  assign held_valid = skid_valid_q;
++  assign held_data  = skid_data_q;
++
  endmodule
