@@ -43,18 +43,26 @@ estimate_parasitics -placement
 # Collect the free-running part of the tree
 # Walk from the port through the tree's buffers. Clock gates end the walk, so every net found
 # carries the ungated clock.
+# A net that drives no tree buffer is a leaf of the tree.
 set tree_nets [list $clock_net]
+set tree_leaves {}
 for {set index 0} {$index < [llength $tree_nets]} {incr index} {
-    foreach iterm [[lindex $tree_nets $index] getITerms] {
+    set net [lindex $tree_nets $index]
+    set leaf 1
+    foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![get_property [sta::db_inst_to_sta $inst] is_buffer]} {
             continue
         }
+        set leaf 0
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend tree_nets [$output getNet]
             }
         }
+    }
+    if {$leaf} {
+        lappend tree_leaves $net
     }
 }
 
@@ -95,6 +103,15 @@ proc macro_arrival {iterm} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(($::env(MACRO_HALO) + 0.5) * $dbu)}]
+
+# Keep the macros on the leaves of the tree
+# A macro's branch on a net above the leaves loads the path to every register below it, and a
+# branch of 100 um or more there delays them all. Where a grade sets MACRO_CLOCK_LEAVES_ONLY to
+# 1, only the tree's leaf nets may take a macro.
+# The nearest leaves are tried whatever their drivers' arrival, since a leaf's driver switches
+# close to the registers' mean.
+set leaves_only [expr {[info exists ::env(MACRO_CLOCK_LEAVES_ONLY)] && $::env(MACRO_CLOCK_LEAVES_ONLY)}]
+set candidates [expr {$leaves_only ? $tree_leaves : $tree_nets}]
 foreach iterm $macro_clocks {
     set inst [$iterm getInst]
     set name [$inst getName]
@@ -108,9 +125,10 @@ foreach iterm $macro_clocks {
 
     # Rank the early tree nets by distance
     set ranked {}
-    foreach net $tree_nets {
+    foreach net $candidates {
         set driver [driver_of $net]
-        if {$driver eq "NULL" || [get_property [sta::db_to_sta_pin $driver] arrival_max_rise] > $target} {
+        if {$driver eq "NULL"
+            || (!$leaves_only && [get_property [sta::db_to_sta_pin $driver] arrival_max_rise] > $target)} {
             continue
         }
         lassign [$driver getAvgXY] found driver_x driver_y
