@@ -38,6 +38,35 @@ foreach iterm $macro_clocks {
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -no_inverters \
     -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SLEW)
 report_cts -out_file $reports/4_1_cts.txt
+
+# Keep the root buffer near the clock pin
+# The wire from the pin to the root carries the chip's clock slew, and the timing model of the
+# block reads a long one differently from the block's own timing. Where a grade sets
+# CLOCK_ROOT_MAX_DISTANCE (um), a root buffer further from the pin than that moves straight
+# toward it, to that distance; the legalization below gives it its row.
+if {[info exists ::env(CLOCK_ROOT_MAX_DISTANCE)]} {
+    set port [$block findBTerm clk]
+    set pin_box [$port getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set limit [expr {$::env(CLOCK_ROOT_MAX_DISTANCE) * [$block getDbUnitsPerMicron]}]
+    foreach iterm [$clock_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set root [$iterm getInst]
+        lassign [$root getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance > $limit} {
+            set share [expr {$limit / double($distance)}]
+            set new_x [expr {round($pin_x + ($x - $pin_x) * $share)}]
+            set new_y [expr {round($pin_y + ($y - $pin_y) * $share)}]
+            $root setLocation $new_x $new_y
+            puts [format "cts: root buffer %s moved from %.1f to %.1f um of the clock pin" [$root getName] \
+                [expr {$distance / double([$block getDbUnitsPerMicron])}] $::env(CLOCK_ROOT_MAX_DISTANCE)]
+        }
+    }
+}
 estimate_parasitics -placement
 
 # Collect the free-running part of the tree

@@ -4,10 +4,7 @@
 
 FLOW_DIR = build/mend
 
-# Hooks
-# The Vt recovery's hook counts only in that stage's inputs, as for the fast grade.
-export FLOW_HOOKS = flow/hooks/mend
-GRADE_SETTINGS = flow/mend.mk $(filter-out %/vt_recovery.tcl,$(sort $(wildcard $(FLOW_HOOKS)/*.tcl)))
+GRADE_SETTINGS = flow/mend.mk
 
 # Design
 export RTL_FILE_LIST = $(FLOW_DIR)/src/rtl/files.f
@@ -20,8 +17,9 @@ export PIN_PLACEMENT = $(FLOW_DIR)/2_0_pins.tcl
 # Clock tree
 # The RAMs hang on the tree's leaf nets only. With no such rule, RAMs hung on the root's net and
 # on nets one and two levels below it, with 80 to 240 um of wire each, and every register's clock
-# came late (run 21). The Vt stage's hook then brings the registers' mean clock arrival to release
-# 1.0's. MEND_CLOCK_TARGET gives release 1.0's in ps, timed as the hook times it: its final layout
-# with the flow's constraints and the Vt stage's extraction.
+# came late against release 1.0's (run 21).
 export MACRO_CLOCK_LEAVES_ONLY = 1
-export MEND_CLOCK_TARGET = ss 228.0 tt 168.1 ff 135.4
+# The root buffer stands at most 45 um from the clock pin, as release 1.0's does (42 um). Left to
+# the tree builder it stood 72 um away, and the views' clock latency read 7.4 ps more than the
+# block's own timing at every corner, against the hand-off test's 5 ps (run 21).
+export CLOCK_ROOT_MAX_DISTANCE = 45
