@@ -77,15 +77,15 @@ currant_msu-mend,bench_cycles_mixed,441.7
 currant_msu-mend,bench_idle_end_ns,3394
 currant_msu-mend,bench_idle_start_ns,1394
 currant_msu-mend,bench_neighbor_loop_cycles,8
-currant_msu-mend,cell_area_um2,10837.8
+currant_msu-mend,cell_area_um2,10962.9
 currant_msu-mend,core_area_um2,39452.8
 currant_msu-mend,die_area_um2,41224.5
 currant_msu-mend,excepted_endpoints,0
 currant_msu-mend,exceptions,1
-currant_msu-mend,hold_slack_ns,0.007959
+currant_msu-mend,hold_slack_ns,0.00876
 currant_msu-mend,period_ns,1
-currant_msu-mend,power_mw,76.8545
-currant_msu-mend,setup_slack_ns,0.023558
-currant_msu-mend,synth_cells,64820
-currant_msu-mend,timed_endpoints,61207
-currant_msu-mend,wire_length_um,575628
+currant_msu-mend,power_mw,77.1168
+currant_msu-mend,setup_slack_ns,0.021638
+currant_msu-mend,synth_cells,65327
+currant_msu-mend,timed_endpoints,61177
+currant_msu-mend,wire_length_um,568251
