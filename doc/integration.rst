@@ -321,23 +321,24 @@ Mended layout
 
 The mended layout is revision 1's RTL with the neighbor unit's mend, laid out again at 1.0 GHz
 with release 1.0's settings on release 1.0's outline, ports, signal pin positions and pin order,
-so it takes release 1.0's place in the chip's floorplan and routing (run 20). Its views are in
+so it takes release 1.0's place in the chip's floorplan and routing (run 21). Its views are in
 ``views/mend``, with the netlist and SPEF in ``build/mend/views``. It is signed off in its own
 configuration and is not yet part of a release.
 
 What changes for the chip against release 1.0:
 
 - The behaviour at the ports. The neighbor loop stays within 8 cycles in every case of the
-  interface, and a waiting block starts however far the record runs on. Blocks can start a few
+  interface, and a waiting block starts however far the record runs on, also while its
+  command waits in the input stage of ``cmd``. Blocks can start a few
   cycles earlier, so a stream's cycles differ from revision 1's, while every result record
   equals revision 1's, with 1 in the revision field.
 - The timing models. Use ``views/mend``. Every item of the hand-off test passes, alone and in
-  a top balanced to release 1.0, where the mean register arrival is within +0.4, +0.9 and
-  +1.1 ps of release 1.0's at SS, TT and FF, so a tree balanced to release 1.0 needs no
+  a top balanced to release 1.0, where the mean register arrival is within -4.9, -3.2 and
+  -2.3 ps of release 1.0's at SS, TT and FF, so a tree balanced to release 1.0 needs no
   change.
-- Power. 76.85 mW at TT on the workload (release 1.0: 77.91 mW), 1.05 mW of it leakage, and
-  idle power 6.0% of the workload's. The 256 added flops of the neighbor unit sit behind its
-  clock gate.
+- Power. 77.12 mW at TT on the workload (release 1.0: 77.91 mW), 1.05 mW of it leakage, and
+  idle power 5.9% of the workload's. The 256 added above flops of the neighbor unit sit behind
+  its clock gate; its three record flags run on the free clock.
 
 What does not change: the outline, the signal pins and their order, the M7 supply straps every
 3.6 um, the feed from the chip's M8 rows, the clock period, the port budgets, the SDCs' modes

@@ -119,8 +119,11 @@ the DC sum. The planned cycles after that beat are: port register (1), neighbor 
 and SMOOTH products (4), predictor register (5), lane input register (6) and
 blended pixel register (7), and the late second read of a 32x32 block adds
 one. An assertion in the RTL checks the bound of 8. Whether the record has
-reached a slot's awaited writeback is held from the block's command on, so a
-record that runs far past it cannot stall the block.
+reached a block's awaited writeback is held from the edge at which ``cmd``
+takes the block's command: a flag follows each of the two beats of the input
+stage of ``cmd``, is set when the record reaches the beat's ``wait_seq``, and
+goes into the block's slot with the command, so a record that runs far past it
+cannot stall the block, even while the command waits there for a slot.
 
 Clocks, reset and scan
 ----------------------

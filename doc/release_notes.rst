@@ -9,14 +9,15 @@ revision 1's RTL with ``eco/neighbor_mend.patch`` applied, laid out again at 1.0
 release 1.0's settings on release 1.0's outline, ports, signal pin positions and pin order, so
 that it drops into the chip in place of release 1.0. ``make mend`` writes it into
 ``build/mend``, and ``signoff/currant_msu_mend.toml`` signs it off with the same locked limits
-(run 20 in ``runs/``). It is not yet part of a release.
+(run 21 in ``runs/``). It is not yet part of a release.
 
 It contains:
 
 - the neighbor unit's mend. Each block slot has its own above registers, and a block reads its
   resident above neighbors while the block ahead is still in the lanes, so that the neighbor
   loop stays within 8 cycles behind other writebacks and at the handover. Whether the record
-  has reached a slot's awaited writeback is held from the block's command on, so a waiting
+  has reached a block's awaited writeback is held from the edge at which ``cmd`` takes the
+  block's command, through the input stage of ``cmd`` and the block's slot, so a waiting
   block starts however far the record runs on;
 - the layout, made by ``make mend`` from the patched copy of the sources in
   ``build/mend/src``;

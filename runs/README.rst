@@ -198,14 +198,23 @@ DRC counts the router checker's markers on the final layout.
      - 0
      - 10,838
 
+   * - `21_input_stage_mend <21_input_stage_mend.rst>`_
+     - the mended layout again: the record comparison from the input stage of ``cmd``, RAM clocks on the tree's leaves and the clock root near its pin, SIGNOFF PASS in its own configuration
+     - +21.6
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 10,963
+
 ``signoff.csv`` holds the main figures of the five layouts, written by the sign-off command with
 ``--record``: release 1.0's rows (``currant_msu``) in run 09, revision 1's
 (``currant_msu-eco``) in run 10, the fast grade's (``currant_msu-fast``) in run 15, the recovered grade's
-(``currant_msu-fast-recovery``) in run 18 and the mended layout's (``currant_msu-mend``) in run 20. Later runs
+(``currant_msu-fast-recovery``) in run 18 and the mended layout's (``currant_msu-mend``) in run 21. Later runs
 are compared with it. Rows 12 and 13 give the flow's own figures at 833 ps, which read the
 reset's port paths about 34 ps worse than the sign-off. The area of rows 12 to 14 is summed over
 the final netlist's cells from their LEF sizes, taps and spare cells in, fill and decap out;
-counted so, release 1.0 has 10,786 um2. Rows 15 and 20 give the sign-off's ``cell_area_um2``
+counted so, release 1.0 has 10,786 um2. Rows 15, 20 and 21 give the sign-off's ``cell_area_um2``
 instead, which read 11,211 um2 for run 14's layout.
 
 Run a placement yourself with ``make place``. The timing summary is printed at

@@ -39,15 +39,16 @@ revision 1 with its three ECO cells and nine changed nets marked, and
 
 The mended layout (`make mend`, `build/mend/`) is revision 1 with the neighbor unit's mend,
 laid out at 1.0 GHz on release 1.0's outline and pins as a drop-in for release 1.0. It meets the
-neighbor loop and starts a waiting block however far the record runs on, which every layout
-above misses (see the release 1.0 table). It is signed off in its own configuration (run 20)
-and is not yet part of a release. Its RTL change is
-[eco/neighbor_mend.patch](eco/neighbor_mend.patch), applied after revision 1's patch to a copy
-in `build/mend/src` by `scripts/eco_source.py`. It is a new layout run of the patched sources,
-so it uses none of revision 1's spare-gate ECO stages (`eco-stages` in `flow/eco.mk` and the
-scripts they name), the fast grade's settings and hooks or the recovery (`flow/recovery.mk`). Those stay in the tree for their own layouts, which `make
-signoff` rebuilds, and stay out of `make ci`; at commit `0896d49` they rebuilt their
-layouts to the released DEF (run 20).
+neighbor loop and starts a waiting block however far the record runs on, also while its command
+waits in the input stage of `cmd`, which every layout above misses (see the release 1.0 table).
+It is signed off in its own configuration (run 21) and is not yet part of a release. Its RTL
+change is [eco/neighbor_mend.patch](eco/neighbor_mend.patch), applied after revision 1's patch
+to a copy in `build/mend/src` by `scripts/eco_source.py`. It is a new layout run of the patched
+sources with release 1.0's flow and two clock tree settings of its own (`flow/mend.mk`), so it
+uses none of revision 1's spare-gate ECO stages (`eco-stages` in `flow/eco.mk` and the scripts
+they name), the fast grade's settings and hooks or the recovery (`flow/recovery.mk`). Those
+stay in the tree for their own layouts, which `make signoff` rebuilds, and stay out of
+`make ci`; at commit `6bbc86d` they rebuilt their layouts to the released DEF (run 21).
 
 Revision 1 is an ECO on release 1.0's routed layout, so the release 1.0 RTL and flow stay
 as they are and `make` still rebuilds release 1.0's DEF byte for byte. The RTL, bench and
@@ -206,36 +207,37 @@ clock tree is the grade's.
 ### Mended layout
 
 The mended layout is revision 1 with the neighbor unit's mend (`eco/neighbor_mend.patch`),
-laid out at 1.0 GHz with release 1.0's settings on release 1.0's outline, ports, pin positions
-and pin order (`flow/mend.mk`), with its own sign-off configuration,
-`signoff/currant_msu_mend.toml`. Its figures come from run 20: the layout of commit `c38a659`,
-signed off with `--record` (SIGNOFF PASS, 31 passed), beside release 1.0's from run 09.
+laid out at 1.0 GHz with release 1.0's settings and two clock tree settings of its own on
+release 1.0's outline, ports, pin positions and pin order (`flow/mend.mk`), with its own
+sign-off configuration, `signoff/currant_msu_mend.toml`. Its figures come from run 21: the
+layout of commit `6bbc86d`, signed off with `--record` (SIGNOFF PASS, 31 passed), beside
+release 1.0's from run 09.
 
 | Target | Limit | Mended layout | Release 1.0 | Run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 31 passed, 3 not applicable | PASS (run 09) | run 20 |
-| neighbor loop | at most 8 cycles | 8 cycles on the workload's loop cases (7 on the chain and the handovers, 8 for the 32x32 behind two back-to-back 8x8 writebacks) | 12, missed | sign-off `bench`, run 20 |
-| waiting block after the record runs on | starts | starts; `wb_sweep` passes | hangs | sign-off `bench`, run 20 |
-| 32x32, 16x16 throughput | at most 700, 200 cycles | 652, 172 cycles (mixed 441.7) | 655, 174 (441.4) | sign-off `bench`, run 20 |
-| setup, `func`, SS | slack >= 0 | +23.6 ps (TT +146.1, FF +184.9), TNS 0 | +19.5 ps | sign-off, run 20 |
-| hold, `func` | slack >= 0, at least +6 ps at FF | +8.0 ps at FF (TT +16.5, SS +26.1) | +9.2 ps | sign-off, run 20 |
-| `shift` | setup and hold met | +5,664.3 ps setup at SS, +8.0 ps hold at FF | +5,654.7, +9.2 ps | sign-off, run 20 |
-| outline, ports, pins, pin order | release 1.0's | the same; the abstract's 349 signal pins and 69 straps a net equal release 1.0's | | sign-off `frozen`, `make lef-pins`, run 20 |
-| clock tree | slew at most 60 ps, port skew within limits | latency 224.5 ps, skew 34.1 ps, port skew 21.8 ps, slew 29.9 ps at SS | 229.6, 23.4, 16.3, 32.0 ps | sign-off `clocks`, run 20 |
-| clock insertion | within 10 ps of release 1.0's | +0.4, +0.9, +1.1 ps at SS, TT, FF | | `make handoff-test HANDOFF_BALANCE=views`, run 20 |
-| routing | M2 to M7, no violation | 0 router markers, 0 DRC, LVS clean | the same | sign-off, run 20 |
-| placed instances | at most 100,000 | 72,878 placed, of which 1,054 spare cells; 64,820 synthesized | 71,499; 63,101 | sign-off, run 20 |
-| die area and utilization | at most 41,225 um2 | 41,224.5 um2, 56.4% final | 41,224.5 um2, 55.8% | sign-off, run 20 |
-| SLVT share, every stage | at most 28% | at most 4.3% (global route to the ECO), 1.9% final | at most 0.9%, 0.3% | `make vt-mix-stages`, run 20 |
-| RVT share after recovery | at least 35% | 92.5% | 92.4% | `make vt-mix-stages`, run 20 |
-| leakage, TT, standard cells | reported | 40.86 uW before recovery, 21.69 uW after | 24.11, 15.40 uW | Vt recovery report, run 20 |
-| power, TT, workload | reported | 76.85 mW, of which 52.62 mW in the RAMs and 1.05 mW leakage | 77.91 mW | sign-off, run 20 |
-| idle power, TT | at most 15% of workload | 6.0% (1.956 mW against 32.337 mW) | 6.3% | `make idle-power`, run 20 |
-| static IR drop | at most 3% a rail, at any offset of the chip's M8 | VDD 2.87% (20.1 mV) at the worst offset (24 um), VSS at most 2.58% (4 um); every one of six offsets passes | 2.87% | sign-off `ir`, `make ir-offsets`, run 20 |
-| scan | 8 chains within one flop, shift works | 1,468 to 1,469 flops, every chain passes | 1,435 to 1,436 | `make scan-shift`, run 20 |
-| four-state reset | no unknown control output after reset | passes on the RTL and the final netlist | the same | `make xcheck`, `make xcheck-netlist`, run 20 |
-| hand-off views | read by a chip top, budgets met | 159 of 159 items; 162 of 162 in a top balanced to release 1.0 | 106 of 106 | `make handoff-test`, run 20 |
-| coverage, mutants | 90%; 85% of all, 70% of control | 100% and 100%; 93.3% and 90.0% (the decoder's `have_left` survivor, as in release 1.0) | the same | sign-off, run 20 |
+| sign-off | SIGNOFF PASS | PASS, 31 passed, 3 not applicable | PASS (run 09) | run 21 |
+| neighbor loop | at most 8 cycles | 8 cycles on the workload's loop cases (7 on the chain and the handovers, 8 for the 32x32 behind two back-to-back 8x8 writebacks) | 12, missed | sign-off `bench`, run 21 |
+| waiting block after the record runs on | starts | starts, also with its command in the input stage of `cmd`; `wb_sweep` passes | hangs | sign-off `bench`, run 21 |
+| 32x32, 16x16 throughput | at most 700, 200 cycles | 652, 172 cycles (mixed 441.7) | 655, 174 (441.4) | sign-off `bench`, run 21 |
+| setup, `func`, SS | slack >= 0 | +21.6 ps (TT +136.1, FF +174.8), TNS 0 | +19.5 ps | sign-off, run 21 |
+| hold, `func` | slack >= 0, at least +6 ps at FF | +8.8 ps at FF (TT +17.9, SS +30.9) | +9.2 ps | sign-off, run 21 |
+| `shift` | setup and hold met | +5,673.5 ps setup at SS, +8.8 ps hold at FF | +5,654.7, +9.2 ps | sign-off, run 21 |
+| outline, ports, pins, pin order | release 1.0's | the same; the abstract's size and 349 signal pins equal release 1.0's | | sign-off `frozen`, `make lef-pins`, run 21 |
+| clock tree | slew at most 60 ps, port skew within limits | latency 225.5 ps, skew 26.7 ps, port skew 15.8 ps, slew 35.5 ps at SS | 229.6, 23.4, 16.3, 32.0 ps | sign-off `clocks`, run 21 |
+| clock insertion | within 10 ps of release 1.0's | -4.9, -3.2, -2.3 ps at SS, TT, FF | | `make handoff-test HANDOFF_BALANCE=views`, run 21 |
+| routing | M2 to M7, no violation | 0 router markers, 0 DRC, LVS clean | the same | sign-off, run 21 |
+| placed instances | at most 100,000 | 74,715 placed, of which 1,054 spare cells; 65,327 synthesized | 71,499; 63,101 | sign-off, run 21 |
+| die area and utilization | at most 41,225 um2 | 41,224.5 um2, 56.7% final | 41,224.5 um2, 55.8% | sign-off, run 21 |
+| SLVT share, every stage | at most 28% | at most 3.9% (global route to the ECO), 1.6% final | at most 0.9%, 0.3% | `make vt-mix-stages`, run 21 |
+| RVT share after recovery | at least 35% | 92.5% | 92.4% | `make vt-mix-stages`, run 21 |
+| leakage, TT, standard cells | reported | 40.01 uW before recovery, 21.54 uW after | 24.11, 15.40 uW | Vt recovery report, run 21 |
+| power, TT, workload | reported | 77.12 mW, of which 52.61 mW in the RAMs and 1.05 mW leakage | 77.91 mW | sign-off, run 21 |
+| idle power, TT | at most 15% of workload | 5.9% (1.931 mW against 32.724 mW) | 6.3% | `make idle-power`, run 21 |
+| static IR drop | at most 3% a rail, at any offset of the chip's M8 | VDD 2.87% (20.1 mV) at the sign-off's offset (24 um); the other five offsets were not run again for this layout (run 20's layout: every one of six passed) | 2.87% | sign-off `ir`, run 21 |
+| scan | 8 chains within one flop, shift works | 1,467 to 1,468 flops, every chain passes | 1,435 to 1,436 | `make scan-shift`, run 21 |
+| four-state reset | no unknown control output after reset | passes on the RTL and the final netlist | the same | `make xcheck`, `make xcheck-netlist`, run 21 |
+| hand-off views | read by a chip top, budgets met | 159 of 159 items; 162 of 162 in a top balanced to release 1.0; model latency within 3.7 ps of the block's own timing | 106 of 106 | `make handoff-test`, run 21 |
+| coverage, mutants | 90%; 85% of all, 70% of control | 100% and 100%; 93.3% and 90.0% (the decoder's `have_left` survivor, as in release 1.0) | the same | sign-off, run 21 |
 
 ## Running it
 
@@ -339,11 +341,11 @@ Closed:
   proof (see the test cases' README). The equivalence proofs on the unit and on its parts stay
   undecided or end on input sequences that the unit cannot produce.
 
-- The mended layout (run 20): the neighbor loop within 8 cycles behind back-to-back writebacks,
+- The mended layout (run 21): the neighbor loop within 8 cycles behind back-to-back writebacks,
   at a handover and after a reset, and a waiting block that starts however far the record runs
-  on, as one patch on revision 1's sources, laid out once at 1.0 GHz on release 1.0's outline
-  and pins and signed off in its own configuration. The workload's loop figure and the
-  `wb_sweep` run now measure both faults.
+  on, also while its command waits in the input stage of `cmd`, as one patch on revision 1's
+  sources, laid out at 1.0 GHz on release 1.0's outline and pins and signed off in its own
+  configuration. The workload's loop figure and the `wb_sweep` run measure these faults.
 - The interface's rules on the readies after reset, the order of command packets, prompt
   command beats, a mask load cut by a reset, unknown command types, source and inter headers,
   the readies of an idle unit, scan shift and a block's start latency (F + 10 cycles).
@@ -356,7 +358,10 @@ Open:
   layout carries the mend but is not yet part of a release, and it sends 1 in the revision
   field like revision 1, so firmware cannot tell the two apart by the field.
 - The workload's loop figure has no block whose awaited writeback is the first after a reset;
-  that case was measured only by the directed runs of run 20 (8 cycles on the mended RTL).
+  that case was measured only by the directed runs of run 20 (8 cycles on the mended RTL of
+  that run), which were not run again on run 21's RTL.
+- `make ir-offsets` was not run again on run 21's mended layout; its drop of 2.87% is at the
+  sign-off's offset only.
 - The sign-off `rtl` check leaves about 1,280 lane registers (`u_lane*.blend_q`) to
   20,000 random cycles instead of a proof, as its own note says.
 - The IR margin is 0.13 points at the worst feed offset, for the assumed chip grid
