@@ -10,8 +10,8 @@ TYPE_SOURCE = 7
 TYPE_INTER = 8
 TYPE_RESULT = 9
 
-# Revision field of the result record: 0 in release 1.0
-UNIT_REVISION = 0
+# Revision field of the result record, as the RTL sends it
+UNIT_REVISION = 1
 
 SIZE_CODES = {8: 0, 16: 1, 32: 2}
 SIZE_OF_CODE = {code: size for size, code in SIZE_CODES.items()}

@@ -232,7 +232,12 @@ class Case:
                 lines.append(f"{word:032X}")
             lines.append("F" * 32)
             write_lines(os.path.join(folder, f"{port}.hex"), lines)
-        lines = [f"{beat:016X}" for result in self.unit.results for beat in result["beats"]]
+        # The expected records carry 0 in the revision field (beat 0, bits 27:24): the bench's
+        # result monitor puts the unit's own revision there, so the files serve any revision.
+        lines = []
+        for result in self.unit.results:
+            first, second = result["beats"]
+            lines += [f"{first & ~(0xF << 24):016X}", f"{second:016X}"]
         lines.append("F" * 16)
         write_lines(os.path.join(folder, "res.hex"), lines)
         info = {"blocks": len(self.blocks)}

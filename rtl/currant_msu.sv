@@ -43,6 +43,8 @@ module currant_msu #(
   logic        cmd_beat_ready;
   logic [63:0] cmd_beat;
   logic        cmd_pending;
+  logic        cmd_held_valid;
+  logic [63:0] cmd_held;
   logic        src_take;
   logic        src_allow;
   logic        inter_take;
@@ -70,7 +72,9 @@ module currant_msu #(
     .out_ready(cmd_beat_ready),
     .out_data (cmd_beat),
     .pending  (cmd_pending),
-    .port_take()
+    .port_take(),
+    .held_valid(cmd_held_valid),
+    .held_data(cmd_held)
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -86,7 +90,9 @@ module currant_msu #(
     .out_ready(src_beat_ready),
     .out_data (src_beat),
     .pending  (),
-    .port_take(src_take)
+    .port_take(src_take),
+    .held_valid(),
+    .held_data()
   );
 
   msu_skid u_inter_skid (
@@ -101,7 +107,9 @@ module currant_msu #(
     .out_ready(inter_beat_ready),
     .out_data (inter_beat),
     .pending  (),
-    .port_take(inter_take)
+    .port_take(inter_take),
+    .held_valid(),
+    .held_data()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -117,7 +125,9 @@ module currant_msu #(
     .out_ready(wb_beat_ready),
     .out_data (wb_beat),
     .pending  (wb_pending),
-    .port_take()
+    .port_take(),
+    .held_valid(),
+    .held_data()
   );
 
   // Decode command packets
@@ -293,6 +303,11 @@ module currant_msu #(
     .wb_pending     (wb_pending),
     .record_set     (record_set),
     .record_value   (record_value),
+    .cmd_beat_valid (cmd_beat_valid),
+    .cmd_beat_ready (cmd_beat_ready),
+    .cmd_beat_seq   (cmd_beat[47:40]),
+    .cmd_held_valid (cmd_held_valid),
+    .cmd_held_seq   (cmd_held[47:40]),
     .slot_valid     (slot_valid),
     .slot_x         (slot_x),
     .slot_y         (slot_y),

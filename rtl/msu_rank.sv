@@ -25,6 +25,7 @@ module msu_rank (
 
   localparam logic [3:0] RESULT_TYPE = 4'd9;
   localparam logic [2:0] LAST_PASS   = 3'd4;
+  localparam logic [3:0] REVISION    = 4'd1;
 
   typedef struct packed {
     logic [15:0] tag;
@@ -341,7 +342,7 @@ module msu_rank (
     if (pop) begin
       res_data_q <= {7'd0, head.wedge_cost, 7'd0, head.mode_cost};
     end else if (load_first) begin
-      res_data_q <= {RESULT_TYPE, 36'd0, head.wedge, head.mode, head.size, head.tag};
+      res_data_q <= {RESULT_TYPE, 32'd0, REVISION, head.wedge, head.mode, head.size, head.tag};
     end
   end
 

@@ -14,7 +14,9 @@ module msu_skid #(
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data,
   output logic             pending,
-  output logic             port_take
+  output logic             port_take,
+  output logic             held_valid,
+  output logic [WIDTH-1:0] held_data
 );
 
   logic             main_valid_q;
@@ -76,5 +78,9 @@ module msu_skid #(
   assign out_data  = main_data_q;
   assign pending   = main_valid_q | take;
   assign port_take = take;
+
+  // Show the beat in the skid entry, which is next behind the one at the output
+  assign held_valid = skid_valid_q;
+  assign held_data  = skid_data_q;
 
 endmodule

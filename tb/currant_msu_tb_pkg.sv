@@ -12,7 +12,7 @@ package currant_msu_tb_pkg;
   localparam logic [3:0] TYPE_RESULT = 4'd9;
 
   // Revision of the unit in beat 0 of every result record
-  localparam logic [3:0] UNIT_REVISION = 4'd0;
+  localparam logic [3:0] UNIT_REVISION = 4'd1;
 
   localparam int CASE_DEPTH = 16384;
   localparam int MAX_BLOCKS = 1024;
