@@ -1,17 +1,12 @@
 # Currant-MSU build
 
 include flow/config.mk
-ifneq ($(GRADE),)
-include flow/$(GRADE).mk
-endif
 include tools/tools.mk
 include tools/mutant_proof.mk
 -include tools/sim.mk
 include scripts/checks.mk
 include scripts/formal.mk
 include flow/views.mk
-include flow/eco.mk
-include flow/recovery.mk
 
 FLOW_DIR ?= build/flow
 export RESULTS_DIR = $(abspath $(FLOW_DIR))
@@ -26,7 +21,7 @@ PYTHON ?= python3
 # A stage runs again only when the hash of its inputs changes: the content of its own files,
 # the settings and the previous stage's key. File dates play no part.
 rtl_files = $(RTL_FILE_LIST) $(shell sed -e 's/[#].*//' -e 's://.*::' $(RTL_FILE_LIST) 2>/dev/null)
-settings = flow/config.mk tools/tools.mk $(GRADE_SETTINGS)
+settings = flow/config.mk tools/tools.mk
 flow_common = flow/common.tcl $(settings)
 
 define run_stage
@@ -51,7 +46,11 @@ synth:
 	$(call run_stage,1_synth,$(rtl_files) tools/synth.tcl $(FUNC_SDC) $(settings),,$(synth_command),1_synth.v)
 
 # Floorplan, scan swap, taps and power grid
+# Each signal pin is placed where release 1.0 has it, from the outline and pins in
+# RELEASE_PINS_DEF.
 floorplan: synth
+	@mkdir -p $(FLOW_DIR)
+	$(PYTHON) scripts/pins_from_def.py --def $(RELEASE_PINS_DEF) --out $(PIN_PLACEMENT)
 	$(call run_stage,2_1_floorplan,flow/floorplan.tcl $(FLOW_SDC) $(FUNC_SDC) $(PIN_PLACEMENT) $(flow_common),1_synth,$(call pnr_command,flow/floorplan.tcl),2_1_floorplan.odb)
 	$(call run_stage,2_2_scan,flow/scan.tcl $(flow_common),2_1_floorplan,$(call pnr_command,flow/scan.tcl),2_2_scan.odb)
 	$(call run_stage,2_3_taps,flow/taps.tcl $(flow_common),2_2_scan,$(call pnr_command,flow/taps.tcl),2_3_taps.odb)
@@ -135,108 +134,42 @@ clock-check:
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) TIMING_CORNERS=ss $(call pnr_command,scripts/clock_tree.tcl)
 
 # Sign-off
-# Release 1.0, its revision 1 ECO, the fast grade, its leakage recovery and the mended layout are
-# rebuilt as their inputs require, the project's own checks of all five run first, and then the
-# sign-off of each, one at a time, because each takes most of the memory. The mended layout, the
-# newest, comes first. The logs go to files, so that the target can run in the background.
+# The layout is rebuilt as its inputs require, the project's own checks run on it, and then the
+# sign-off. The sign-off's log goes to a file, so that the target can run in the background.
 SIGNOFF_ARGS ?=
-FAST_DIR = build/fast
-MEND_DIR = build/mend
-signoff_configs = mend:signoff/currant_msu_mend.toml fast_recovery:signoff/currant_msu_fast_recovery.toml \
-    release_1_0:signoff/currant_msu.toml revision_1:signoff/currant_msu_eco.toml fast_grade:signoff/currant_msu_fast.toml
-signoff: gds clock-report scan-shift idle-power xcheck xcheck-netlist views eco-checks fast-checks recovery-checks mend-checks
-	$(MAKE) --no-print-directory check-final-vt-mix check-final-floorplan
-	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(VIEWS_DIR) $(ECO_DIR)/views $(FAST_DIR)/views $(RECOVERY_DIR)/views $(MEND_DIR)/views"
-	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS="$(FAST_DIR)/views $(RECOVERY_DIR)/views $(MEND_DIR)/views" HANDOFF_BALANCE=views
-	@status=0; \
-	for entry in $(signoff_configs); do \
-	    name=$${entry%%:*}; config=$${entry#*:}; log=$(LOG_DIR)/signoff_$$name.log; \
-	    echo "signoff: running $$config, log in $$log"; \
-	    signoff run $$config $(SIGNOFF_ARGS) < /dev/null > $$log 2>&1 || status=1; \
-	    echo "signoff: $$name: $$(tail -n 1 $$log)"; \
-	done; \
-	exit $$status
+SIGNOFF_LOG = $(LOG_DIR)/signoff.log
+signoff: gds clock-report scan-shift idle-power xcheck xcheck-netlist views
+	$(MAKE) --no-print-directory check-final-vt-mix check-final-floorplan vt-mix-stages lef-pins
+	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS=$(VIEWS_DIR)
+	$(MAKE) --no-print-directory handoff-test HANDOFF_SETS=$(VIEWS_DIR) HANDOFF_BALANCE=$(RELEASE_VIEWS)
+	@echo "signoff: running signoff/currant_msu.toml, log in $(SIGNOFF_LOG)"
+	@status=0; signoff run signoff/currant_msu.toml $(SIGNOFF_ARGS) < /dev/null > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	echo "signoff: $$(tail -n 1 $(SIGNOFF_LOG))"; exit $$status
 
-# Fast grade
-# Revision 1's sources are copied and patched into build/fast/src, the pins are read from
-# release 1.0's final DEF, which eco-start holds to the released one, and the whole flow runs
-# with the grade's settings in build/fast.
-.PHONY: fast fast-source
-fast: gds
-	$(MAKE) --no-print-directory eco-start
-	$(MAKE) --no-print-directory fast-source GRADE=fast
-	$(MAKE) --no-print-directory gds GRADE=fast
+# Release 1.0's outline, pins and views
+# The layout drops into the chip in place of release 1.0, so its outline, its signal pins and
+# their order are release 1.0's, and its clock insertion stays within 10 ps of release 1.0's.
+# RELEASE_PINS_DEF holds release 1.0's outline and pins, cut from its final DEF by make pins-def
+# (RELEASE_DEF names that DEF, which make gds rebuilds in a checkout of commit 5907234), and
+# RELEASE_VIEWS holds release 1.0's hand-off views.
+RELEASE_PINS_DEF = flow/release_1_0_pins.def
+RELEASE_SHA256 = eco/release_1_0.sha256
+RELEASE_VIEWS = views/release_1_0
+RELEASE_DEF ?=
+.PHONY: pins-def
+pins-def:
+	@test -n '$(RELEASE_DEF)' || { echo "pins-def: FAIL, RELEASE_DEF names no DEF"; exit 1; }
+	$(PYTHON) scripts/pins_def.py --def $(RELEASE_DEF) --sha256 $(RELEASE_SHA256) --name 'release 1.0' \
+	    --out $(RELEASE_PINS_DEF)
 
-fast-source:
-	$(PYTHON) scripts/eco_source.py --patch $(ECO_PATCH) --out $(FLOW_DIR)/src --period-ns $(GRADE_PERIOD_NS) --sdc $(FUNC_SDC)
-	$(PYTHON) scripts/pins_from_def.py --def build/flow/6_final.def --out $(PIN_PLACEMENT)
-
-# Mended layout
-# Revision 1's sources with the neighbor unit's mend are copied and patched into build/mend/src,
-# the pins are read from release 1.0's final DEF, which eco-start holds to the released one, and
-# the whole flow runs at 1.0 GHz with release 1.0's settings in build/mend.
-MEND_PATCH = eco/neighbor_mend.patch
-.PHONY: mend mend-source mend-copy mend-checks mend-check-steps
-mend: gds
-	$(MAKE) --no-print-directory eco-start
-	$(MAKE) --no-print-directory mend-source GRADE=mend
-	$(MAKE) --no-print-directory gds GRADE=mend
-
-mend-source: mend-copy
-	$(PYTHON) scripts/pins_from_def.py --def build/flow/6_final.def --out $(PIN_PLACEMENT)
-
-mend-copy:
-	$(PYTHON) scripts/eco_source.py --patch $(ECO_PATCH) --patch $(MEND_PATCH) --out build/mend/src
-
-# Checks of the mended layout
-# The project's own checks run on the mended layout, netlist and sources, with the patched bench
-# where a check reads result records.
-mend-checks: mend
-	$(MAKE) --no-print-directory mend-check-steps GRADE=mend
-
-mend-check-steps:
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory clock-report-only
-	$(MAKE) --no-print-directory vt-mix-stages
-	$(MAKE) --no-print-directory check-final-floorplan
-	$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/mend_scan_shift
-	$(MAKE) --no-print-directory idle-power POWER_DIR=build/mend_idle_power POWER_ARGS='--tb-list $(FLOW_DIR)/src/tb/power.f'
-	$(MAKE) --no-print-directory xcheck XCHECK_DIR=build/mend_xcheck XCHECK_RTL=$(FLOW_DIR)/src/rtl/files.f \
-	    XCHECK_TB=$(FLOW_DIR)/src/tb/xcheck.f
-	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST_DIR=build/mend_xcheck_netlist \
-	    XCHECK_NETLIST_TB=$(FLOW_DIR)/src/tb/xcheck.f
-	$(MAKE) --no-print-directory lef-pins
-
-# Checks of the fast grade
-# The project's own checks run on the grade's layout, netlist and sources, with the patched
-# bench where a check reads result records, and the hand-off test also times the grade's views
-# in a top whose clock is balanced to release 1.0's views. make ir-offsets GRADE=fast runs apart,
-# because it takes about 30 GB.
-.PHONY: fast-checks fast-check-steps vt-mix-stages
-fast-checks: fast
-	$(MAKE) --no-print-directory fast-check-steps GRADE=fast
-
-fast-check-steps:
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory clock-report-only
-	$(MAKE) --no-print-directory vt-mix-stages
-	$(MAKE) --no-print-directory check-final-floorplan
-	$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/fast_scan_shift
-	$(MAKE) --no-print-directory idle-power POWER_DIR=build/fast_idle_power \
-	    POWER_ARGS='--tb-list $(FLOW_DIR)/src/tb/power.f --clock-scale $(GRADE_CLOCK_SCALE)'
-	$(MAKE) --no-print-directory xcheck XCHECK_DIR=build/fast_xcheck XCHECK_RTL=$(FLOW_DIR)/src/rtl/files.f \
-	    XCHECK_TB=$(FLOW_DIR)/src/tb/xcheck.f
-	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST_DIR=build/fast_xcheck_netlist \
-	    XCHECK_NETLIST_TB=$(FLOW_DIR)/src/tb/xcheck.f
-	$(MAKE) --no-print-directory lef-pins
-
-# Signal pins of the grade's abstract against release 1.0's
-LEF_RELEASED ?= views/currant_msu.lef
+# Signal pins of the abstract against release 1.0's
+LEF_RELEASED ?= $(RELEASE_VIEWS)/currant_msu.lef
 .PHONY: lef-pins
 lef-pins:
 	$(PYTHON) scripts/lef_pins.py --released $(LEF_RELEASED) --new $(VIEWS_DIR)/currant_msu.lef
 
 # Vt mix after every stage
+.PHONY: vt-mix-stages
 vt_stages = 1_synth 3_3_detail_place 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_route 5_3_eco 5_4_vt_recovery
 vt-mix-stages:
 	$(PYTHON) scripts/vt_mix.py $(foreach stage,$(vt_stages),$(FLOW_DIR)/$(stage).v)
@@ -295,8 +228,6 @@ test:
 
 ci: test xcheck mutant-hazard ci-flow equiv check-floorplan handoff-test
 	signoff run signoff/currant_msu.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
-	$(MAKE) --no-print-directory mend-copy
-	signoff run signoff/currant_msu_mend.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci_mend
 	signoff run signoff/currant_msu.toml --early $(FLOW_DIR)/3_3_detail_place.def --out build/signoff_early
 	$(PYTHON) scripts/vt_mix.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_3_detail_place.def
 	$(MAKE) scan-shift CHECK_STAGE=3_3_detail_place SCAN_DIR=build/ci_scan_shift

@@ -52,6 +52,11 @@ export PIXEL_CHANNEL = 8.0
 export ABOVE_CHANNEL = 14.0
 export PIN_HOR_LAYER = M4
 export PIN_VER_LAYER = M5
+# The block drops into the chip in place of release 1.0, so the outline is release 1.0's, 598 rows
+# high, and every signal pin stands where release 1.0's layout put it (make floorplan writes the
+# pin placement from release 1.0's outline and pins).
+export FLOORPLAN_ROWS = 598
+export PIN_PLACEMENT = $(FLOW_DIR)/2_0_pins.tcl
 
 # Scan
 export SCAN_CHAINS = 8
@@ -98,6 +103,14 @@ export MACRO_CLOCK_LEAD = 40
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export MACRO_CLOCK_TRIES = 12
 export CLOCK_SKEW_LIMIT = 60
+# The RAMs hang on the tree's leaf nets only. With no such rule, RAMs hung on the root's net and
+# on nets one and two levels below it, with 80 to 240 um of wire each, and every register's clock
+# came late against release 1.0's (run 21).
+export MACRO_CLOCK_LEAVES_ONLY = 1
+# The root buffer stands at most 45 um from the clock pin, as release 1.0's does (42 um). Left to
+# the tree builder it stood 72 um away, and the views' clock latency read 7.4 ps more than the
+# block's own timing at every corner, against the hand-off test's 5 ps (run 21).
+export CLOCK_ROOT_MAX_DISTANCE = 45
 export CLOCK_SLEW_LIMIT = 60
 
 # Repair behind the tree

@@ -1,4 +1,6 @@
 # Revision 1: metal-only ECO on release 1.0
+# This file runs in a checkout of commit 5907234, the last whose RTL is release 1.0's; the
+# present Makefile does not read it.
 
 # Settings
 # The ECO starts from release 1.0's final layout in FLOW_DIR and writes its own stages into

@@ -1,4 +1,6 @@
 # Currant-MSU fast grade settings
+# This file runs in a checkout of commit 5907234, the last whose RTL is release 1.0's; the
+# present Makefile does not read it.
 # Revision 1 hardened again at 833 ps, as a drop-in for release 1.0. The Makefile reads this file
 # after flow/config.mk when GRADE is fast, so that each setting here replaces the common one.
 

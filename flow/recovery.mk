@@ -1,4 +1,6 @@
 # Leakage recovery of the fast grade
+# This file runs in a checkout of commit 5907234, the last whose RTL is release 1.0's; the
+# present Makefile does not read it.
 
 # Settings
 # The recovery swaps the Vt of standard cells on release 1.2's routed grade and writes its own

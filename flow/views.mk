@@ -48,10 +48,9 @@ views-build:
 	@ls -l $(VIEWS_DIR)
 
 # Copy the reviewable views into the repository
-# The netlist and the SPEF stay in the build folder, because each is several megabytes. Release
-# 1.0 commits into views/ after the whole flow. A folder with only a final layout takes
-# VIEWS_MAKE=views-build, as in
-#   make views-commit FLOW_DIR=build/eco VIEWS_MAKE=views-build VIEWS_COMMIT_DIR=views/rev1
+# The netlist and the SPEF stay in the build folder, because each is several megabytes. The
+# layout commits into views/ after the whole flow. A folder with only a final layout takes
+# VIEWS_MAKE=views-build, with FLOW_DIR and VIEWS_COMMIT_DIR naming its folders.
 VIEWS_COMMIT_DIR ?= views
 VIEWS_MAKE ?= views
 committed_views = currant_msu.lef $(foreach corner,$(VIEW_CORNERS),currant_msu_$(corner).lib currant_msu_func_$(corner)_ports.tsv) \
@@ -63,9 +62,9 @@ views-commit: $(VIEWS_MAKE)
 
 # Hand-off test
 # A top with two blocks and a register on every port is timed on each set of views, one corner
-# a session: release 1.0's in views/ and revision 1's in views/rev1. HANDOFF_VIEWS names a
-# single set.
-HANDOFF_SETS ?= $(or $(HANDOFF_VIEWS),views views/rev1)
+# a session: by default the layout's in views/. HANDOFF_VIEWS names a single set, and
+# HANDOFF_BALANCE a set whose clock insertion the top balances the sets against.
+HANDOFF_SETS ?= $(or $(HANDOFF_VIEWS),views)
 HANDOFF_CORNERS ?= ss tt ff
 HANDOFF_FAULT ?=
 HANDOFF_BALANCE ?=

@@ -18,10 +18,10 @@ POWER_ARGS ?=
 
 # IR drop with the chip's stripes shifted across their pitch
 IR_OFFSETS ?= 0,10,20,30
-IR_DIR ?= build/ir_offsets$(if $(GRADE),_$(GRADE))
+IR_DIR ?= build/ir_offsets
 IR_JOBS ?= 4
-IR_CONFIG ?= $(if $(GRADE),signoff/currant_msu_$(GRADE).toml,signoff/currant_msu.toml)
-IR_SOURCES ?= $(if $(GRADE),signoff/currant_msu.$(GRADE).toml,signoff/currant_msu.release.toml)
+IR_CONFIG ?= signoff/currant_msu.toml
+IR_SOURCES ?= signoff/currant_msu.release.toml
 
 .PHONY: scan-shift idle-power ir-offsets xcheck-netlist
 

@@ -1,4 +1,6 @@
 # Currant-MSU sign-off settings of the fast grade
+# This configuration runs in a checkout of commit 5907234, the last whose RTL is release 1.0's
+# and whose make builds this layout; the present tree builds none of its files.
 # The grade runs at 833 ps on a grid of its own.
 
 # Modes

@@ -1,5 +1,5 @@
 # Currant-MSU sign-off settings of the 1.0 GHz layouts
-# Release 1.0 and revision 1, which keeps its grid, include this file.
+# The layouts at 1.0 GHz include this file.
 
 # Modes
 [[mode]]

@@ -1,4 +1,6 @@
 # Currant-MSU revision 1 sign-off configuration
+# This configuration runs in a checkout of commit 5907234, the last whose RTL is release 1.0's
+# and whose make builds this layout; the present tree builds none of its files.
 # Revision 1 is a metal-only ECO of release 1.0: the revision field of the result record, built
 # from spare gates on release 1.0's routed layout. make eco-rev1 writes it into build/eco.
 include = ["signoff/currant_msu.limits.toml", "signoff/currant_msu.common.toml", "signoff/currant_msu.release.toml"]

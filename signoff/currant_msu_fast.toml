@@ -1,4 +1,6 @@
 # Currant-MSU fast grade sign-off configuration
+# This configuration runs in a checkout of commit 5907234, the last whose RTL is release 1.0's
+# and whose make builds this layout; the present tree builds none of its files.
 # Revision 1 hardened again at 833 ps on release 1.0's outline and pins, so that it drops into the
 # chip in place of release 1.0. make fast writes it into build/fast.
 include = ["signoff/currant_msu.limits.toml", "signoff/currant_msu.common.toml", "signoff/currant_msu.fast.toml"]

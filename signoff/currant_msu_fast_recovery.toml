@@ -1,4 +1,6 @@
 # Currant-MSU recovered fast grade sign-off configuration
+# This configuration runs in a checkout of commit 5907234, the last whose RTL is release 1.0's
+# and whose make builds this layout; the present tree builds none of its files.
 # Release 1.2's fast grade with the Vt of standard cells swapped back where timing allows, so that
 # a part with it needs new Vt implant masks only. make fast-recovery writes it into
 # build/fast_recovery.

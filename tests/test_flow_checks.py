@@ -73,3 +73,63 @@ def test_clock_tree_check_rejects_skewed_tree():
     assert "clock_tree: registers      2 pins" in result.stdout
     assert "clock_tree: FAIL register skew" in result.stdout
     assert "is over 60.0 ps" in result.stdout
+
+
+# Outline and pins cut from a released DEF
+
+SMALL_DEF = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN currant_msu ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
+ROW ROW_0 asap7sc7p5t 0 0 N DO 10 BY 1 STEP 54 0 ;
+PINS 1 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+        + PORT
+            + LAYER M4 ( -12 -12 ) ( 12 12 )
+            + PLACED ( 0 5000 ) N ;
+END PINS
+END DESIGN
+"""
+
+
+def write_def(folder, text, sha=None):
+    import hashlib
+    path = folder / "layout.def"
+    path.write_text(text)
+    digest = sha or hashlib.sha256(text.encode()).hexdigest()
+    (folder / "layout.sha256").write_text(f"{digest}  layout.def\n")
+    return path, folder / "layout.sha256"
+
+
+def test_pins_def_rejects_another_layout(tmp_path):
+    path, sha = write_def(tmp_path, SMALL_DEF, sha="0" * 64)
+    result = run("scripts/pins_def.py", "--def", path, "--sha256", sha, "--name", "release 1.0",
+                 "--out", tmp_path / "pins.def")
+    assert result.returncode == 1
+    assert f"pins_def: FAIL {path} has sha256" in result.stdout
+    assert not (tmp_path / "pins.def").exists()
+
+
+def test_pins_def_rejects_def_without_pins(tmp_path):
+    text = SMALL_DEF.replace("PINS 1 ;", "").replace("END PINS\n", "")
+    text = "\n".join(line for line in text.splitlines() if not line.startswith(" ")) + "\n"
+    path, sha = write_def(tmp_path, text)
+    result = run("scripts/pins_def.py", "--def", path, "--sha256", sha, "--name", "release 1.0",
+                 "--out", tmp_path / "pins.def")
+    assert result.returncode == 1
+    assert "no PINS section" in result.stdout
+
+
+def test_pins_def_keeps_outline_and_pins(tmp_path):
+    path, sha = write_def(tmp_path, SMALL_DEF)
+    out = tmp_path / "pins.def"
+    result = run("scripts/pins_def.py", "--def", path, "--sha256", sha, "--name", "release 1.0", "--out", out)
+    assert result.returncode == 0
+    text = out.read_text()
+    assert "DIEAREA ( 0 0 ) ( 10000 10000 ) ;" in text and "ROW" not in text
+    assert "+ PLACED ( 0 5000 ) N ;" in text and text.endswith("END DESIGN\n")
+    placed = run("scripts/pins_from_def.py", "--def", out, "--out", tmp_path / "pins.tcl")
+    assert placed.returncode == 0
+    assert "place_pin -pin_name {clk} -layer M4 -location {0.0000 5.0000}" in (tmp_path / "pins.tcl").read_text()

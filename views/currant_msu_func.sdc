@@ -27,50 +27,50 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 
 # Port budgets from the mean clock arrival
 # The budgets below count from the mean arrival of clk at the registers, midway between early and late.
-# After extraction that is 228.0 ps at SS, 168.1 ps at TT and 135.3 ps at FF. The reference pin
+# After extraction that is 223.5 ps at SS, 165.1 ps at TT and 133.2 ps at FF. The reference pin
 # is the register clock pin nearest that mean at every corner.
 set_propagated_clock [all_clocks]
 
 # Commands and configuration, west
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 400 [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports {cmd_valid cmd_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 400 [get_ports cmd_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports cmd_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 400 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {cmd_valid cmd_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 400 [get_ports cmd_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports cmd_ready]
 
 # Source pixels, west
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 450 [get_ports {src_valid src_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports {src_valid src_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 450 [get_ports src_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports src_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 450 [get_ports {src_valid src_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {src_valid src_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 450 [get_ports src_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports src_ready]
 
 # Inter prediction, west
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 450 [get_ports {inter_valid inter_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports {inter_valid inter_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 450 [get_ports inter_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports inter_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 450 [get_ports {inter_valid inter_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {inter_valid inter_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 450 [get_ports inter_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports inter_ready]
 
 # Reconstruction writeback, south
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 500 [get_ports {wb_valid wb_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports {wb_valid wb_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 500 [get_ports wb_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports wb_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 500 [get_ports {wb_valid wb_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {wb_valid wb_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 500 [get_ports wb_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports wb_ready]
 
 # Result records, east
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 400 [get_ports res_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports res_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 400 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 400 [get_ports res_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports res_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 400 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {res_valid res_data[*]}]
 
 # Reset
 # The reset leaves the SoC's synchronizer 200 ps after the clock. It also passes one AND gate to every
 # ready and to res_valid (forced low in reset), so those port-to-port paths are held by this delay and
 # the output's own budget: 1000 - 30 - 200 - 500 leaves 270 ps to wb_ready, the tightest.
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 200 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 200 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports rst_n]
 
 # Scan chain ends
 # Time scan_in and scan_out here too, because the scan flops check SI against the clock in every mode.
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 500 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 500 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 500 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 500 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]

@@ -23,33 +23,33 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 
 # Port budgets from the mean clock arrival
 # The budgets below count from the mean arrival of clk at the registers, midway between early and late.
-# After extraction that is 223.5 ps at SS, 165.1 ps at TT and 133.2 ps at FF. The reference pin
+# After extraction that is 228.0 ps at SS, 168.1 ps at TT and 135.3 ps at FF. The reference pin
 # is the register clock pin nearest that mean at every corner.
 set_propagated_clock [all_clocks]
 
 # Scan chain ends
 # The tester drives and samples the chains 2000 ps (a fifth of the shift period) either side of the edge.
-set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 2000 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 2000 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 2000 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 2000 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # Scan enable
 # Leave scan_en free and time it like the chain ends, because the tester raises it before the first
 # shift edge and drops it before the capture edge. Its tree to every SE pin and clock-gate test
 # enable is then checked for setup and hold against the shift clock at every corner.
-set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 2000 [get_ports scan_en]
-set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 2000 [get_ports scan_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_en]
 
 # Stream interfaces
 # Keep the functional ports at the same fifth of the period, so that no path is left untimed while shifting.
 set stream_inputs [get_ports {cmd_valid cmd_data[*] src_valid src_data[*] inter_valid inter_data[*] wb_valid wb_data[*] res_ready}]
 set stream_outputs [get_ports {cmd_ready src_ready inter_ready wb_ready res_valid res_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 2000 $stream_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 $stream_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 2000 $stream_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 $stream_outputs
+set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 2000 $stream_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 $stream_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 2000 $stream_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 $stream_outputs
 
 # Reset
-set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -max 2000 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_lane2.coefficient_q[1][0][0][7]$_DFFE_PP_/CLK}] -min 0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -max 2000 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_inter_buf.read_data_q[0]$_DFFE_PP_/CLK}] -min 0 [get_ports rst_n]
