@@ -150,7 +150,9 @@ mutant-proof-decoder:
 # Proof on the decoder and its reader
 # The pair holds msu_decoder and msu_neighbor wired as in the unit. Every input of the two is a
 # port, and so is every output that leaves the pair. The slot fields and the record that only the
-# neighbor reads stay inside, so the proof compares what the rest of the unit sees.
+# neighbor reads stay inside, so the proof compares what the rest of the unit sees. The neighbor
+# reads the head of cmd's input stage as the decoder does, and the stage's skid entry, which lies
+# outside the pair, comes in as cmd_held_valid and cmd_held_seq.
 PAIR_TOP = msu_decoder_neighbor
 PAIR_CONTROL_PATCH ?= $(DECODER_CONTROL_PATCH)
 PAIR_DIR ?= $(realpath build)/mutant_proof_pair
@@ -183,6 +185,8 @@ module msu_decoder_neighbor (
   output logic              wb_ready,
   input  logic [63:0]       wb_data,
   input  logic              wb_pending,
+  input  logic              cmd_held_valid,
+  input  logic [7:0]        cmd_held_seq,
   input  logic              release_block,
   output logic              ready_next,
   output logic [255:0]      above,
@@ -239,6 +243,11 @@ module msu_decoder_neighbor (
     .wb_pending     (wb_pending),
     .record_set     (record_set),
     .record_value   (record_value),
+    .cmd_beat_valid (cmd_valid),
+    .cmd_beat_ready (cmd_ready),
+    .cmd_beat_seq   (cmd_data[47:40]),
+    .cmd_held_valid (cmd_held_valid),
+    .cmd_held_seq   (cmd_held_seq),
     .slot_valid     (slot_valid),
     .slot_x         (slot_x),
     .slot_y         (slot_y),
