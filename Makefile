@@ -159,7 +159,7 @@ RELEASE_DEF ?=
 .PHONY: pins-def
 pins-def:
 	@test -n '$(RELEASE_DEF)' || { echo "pins-def: FAIL, RELEASE_DEF names no DEF"; exit 1; }
-	$(PYTHON) scripts/pins_def.py --def $(RELEASE_DEF) --sha256 $(RELEASE_SHA256) --name 'release 1.0' \
+	$(PYTHON) scripts/pins_def.py --def $(RELEASE_DEF) --sha256 $(RELEASE_SHA256) --name 'release 1.0' --macros '^fakeram' \
 	    --out $(RELEASE_PINS_DEF)
 
 # Signal pins of the abstract against release 1.0's

@@ -84,6 +84,10 @@ DESIGN currant_msu ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 10000 10000 ) ;
 ROW ROW_0 asap7sc7p5t 0 0 N DO 10 BY 1 STEP 54 0 ;
+COMPONENTS 2 ;
+    - u_ram.u_macro fakeram7_128x64 + FIXED ( 2160 2160 ) FN ;
+    - u_gate INVx1_ASAP7_75t_R + PLACED ( 5000 0 ) N ;
+END COMPONENTS
 PINS 1 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
         + PORT
@@ -105,7 +109,7 @@ def write_def(folder, text, sha=None):
 
 def test_pins_def_rejects_another_layout(tmp_path):
     path, sha = write_def(tmp_path, SMALL_DEF, sha="0" * 64)
-    result = run("scripts/pins_def.py", "--def", path, "--sha256", sha, "--name", "release 1.0",
+    result = run("scripts/pins_def.py", "--def", path, "--sha256", sha, "--name", "release 1.0", "--macros", "^fakeram",
                  "--out", tmp_path / "pins.def")
     assert result.returncode == 1
     assert f"pins_def: FAIL {path} has sha256" in result.stdout
@@ -113,10 +117,11 @@ def test_pins_def_rejects_another_layout(tmp_path):
 
 
 def test_pins_def_rejects_def_without_pins(tmp_path):
-    text = SMALL_DEF.replace("PINS 1 ;", "").replace("END PINS\n", "")
+    text = SMALL_DEF.replace("PINS 1 ;", "").replace("END PINS\n", "").replace("COMPONENTS 2 ;", "")
+    text = text.replace("END COMPONENTS\n", "")
     text = "\n".join(line for line in text.splitlines() if not line.startswith(" ")) + "\n"
     path, sha = write_def(tmp_path, text)
-    result = run("scripts/pins_def.py", "--def", path, "--sha256", sha, "--name", "release 1.0",
+    result = run("scripts/pins_def.py", "--def", path, "--sha256", sha, "--name", "release 1.0", "--macros", "^fakeram",
                  "--out", tmp_path / "pins.def")
     assert result.returncode == 1
     assert "no PINS section" in result.stdout
@@ -125,11 +130,20 @@ def test_pins_def_rejects_def_without_pins(tmp_path):
 def test_pins_def_keeps_outline_and_pins(tmp_path):
     path, sha = write_def(tmp_path, SMALL_DEF)
     out = tmp_path / "pins.def"
-    result = run("scripts/pins_def.py", "--def", path, "--sha256", sha, "--name", "release 1.0", "--out", out)
+    result = run("scripts/pins_def.py", "--def", path, "--sha256", sha, "--name", "release 1.0", "--macros", "^fakeram", "--out", out)
     assert result.returncode == 0
     text = out.read_text()
-    assert "DIEAREA ( 0 0 ) ( 10000 10000 ) ;" in text and "ROW" not in text
+    assert "DIEAREA ( 0 0 ) ( 10000 10000 ) ;" in text and "ROW ROW_0 " in text
+    assert "COMPONENTS 1 ;\n    - u_ram.u_macro fakeram7_128x64" in text and "u_gate" not in text
     assert "+ PLACED ( 0 5000 ) N ;" in text and text.endswith("END DESIGN\n")
     placed = run("scripts/pins_from_def.py", "--def", out, "--out", tmp_path / "pins.tcl")
     assert placed.returncode == 0
     assert "place_pin -pin_name {clk} -layer M4 -location {0.0000 5.0000}" in (tmp_path / "pins.tcl").read_text()
+
+
+def test_pins_def_rejects_def_without_macros(tmp_path):
+    path, sha = write_def(tmp_path, SMALL_DEF.replace("fakeram7_128x64", "BUFx2_ASAP7_75t_R"))
+    result = run("scripts/pins_def.py", "--def", path, "--sha256", sha, "--name", "release 1.0",
+                 "--macros", "^fakeram", "--out", tmp_path / "pins.def")
+    assert result.returncode == 1
+    assert "has no component whose master matches ^fakeram" in result.stdout
