@@ -1,22 +1,22 @@
 name,figure,value
-currant_msu,bench_cycles_16x16,174
-currant_msu,bench_cycles_32x32,655
-currant_msu,bench_cycles_mixed,441.4
+currant_msu,bench_cycles_16x16,172
+currant_msu,bench_cycles_32x32,652
+currant_msu,bench_cycles_mixed,441.7
 currant_msu,bench_idle_end_ns,3394
 currant_msu,bench_idle_start_ns,1394
-currant_msu,bench_neighbor_loop_cycles,7
-currant_msu,cell_area_um2,10617.7
+currant_msu,bench_neighbor_loop_cycles,8
+currant_msu,cell_area_um2,10962.9
 currant_msu,core_area_um2,39452.8
 currant_msu,die_area_um2,41224.5
 currant_msu,excepted_endpoints,0
 currant_msu,exceptions,1
-currant_msu,hold_slack_ns,0.009184
+currant_msu,hold_slack_ns,0.00876
 currant_msu,period_ns,1
-currant_msu,power_mw,77.909
-currant_msu,setup_slack_ns,0.01952
-currant_msu,synth_cells,63101
-currant_msu,timed_endpoints,59887
-currant_msu,wire_length_um,531808
+currant_msu,power_mw,77.1168
+currant_msu,setup_slack_ns,0.021638
+currant_msu,synth_cells,65327
+currant_msu,timed_endpoints,61177
+currant_msu,wire_length_um,568251
 currant_msu-eco,bench_cycles_16x16,174
 currant_msu-eco,bench_cycles_32x32,655
 currant_msu-eco,bench_cycles_mixed,441.4
@@ -71,21 +71,3 @@ currant_msu-fast-recovery,setup_slack_ns,0.005141
 currant_msu-fast-recovery,synth_cells,66711
 currant_msu-fast-recovery,timed_endpoints,59887
 currant_msu-fast-recovery,wire_length_um,531904
-currant_msu-mend,bench_cycles_16x16,172
-currant_msu-mend,bench_cycles_32x32,652
-currant_msu-mend,bench_cycles_mixed,441.7
-currant_msu-mend,bench_idle_end_ns,3394
-currant_msu-mend,bench_idle_start_ns,1394
-currant_msu-mend,bench_neighbor_loop_cycles,8
-currant_msu-mend,cell_area_um2,10962.9
-currant_msu-mend,core_area_um2,39452.8
-currant_msu-mend,die_area_um2,41224.5
-currant_msu-mend,excepted_endpoints,0
-currant_msu-mend,exceptions,1
-currant_msu-mend,hold_slack_ns,0.00876
-currant_msu-mend,period_ns,1
-currant_msu-mend,power_mw,77.1168
-currant_msu-mend,setup_slack_ns,0.021638
-currant_msu-mend,synth_cells,65327
-currant_msu-mend,timed_endpoints,61177
-currant_msu-mend,wire_length_um,568251
