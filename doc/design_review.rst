@@ -282,7 +282,7 @@ metal-only revision 1. Each row names the run that closes it.
        of their neighbours on shared nets), outlines the macros and spare
        clusters, leaves the straps out and, for revision 1, marks the ECO's
        cells and nets.
-     - ``doc/layout.png``, ``doc/layout_rev1.png``, run 10
+     - ``doc/layout_release_1_0.png``, ``doc/layout_rev1.png``, run 10
    * - G4
      - No bench case makes the freed buffer half the binding edge of the
        header acceptance bound.

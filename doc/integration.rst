@@ -5,7 +5,9 @@ Currant-MSU is delivered as a hard macro for the encoder core, one instance in e
 the chip's two encoder cores. This page tells you what is delivered, how to place, feed,
 clock and constrain the block, and how to hook up reset and scan. The ports and packets
 are specified in the Currant-MSU interface document. Figures name the run in ``runs/``
-that gave them.
+that gave them. The block is the layout that ``make gds`` builds from the design's RTL
+(run 22); it takes the place of release 1.0's layout in the chip, and `Layouts of releases
+1.0 to 1.3`_ lists what differs for those.
 
 Deliverables
 ------------
@@ -56,8 +58,9 @@ are rebuilt by make, and the release record gives their sha256.
      - ``flow/views_ports.tcl``: each port's setup, hold and output figures as the
        block's own timing reads them, the reference for the hand-off test
 
-Revision 1, the metal-only ECO of release 1.0, has the same views in ``views/rev1`` and
-``build/eco/``, made by the same scripts from the ECO's layout (``make eco-checks``).
+The small views of the layouts of releases 1.0 to 1.3 stay in ``views/release_1_0``,
+``views/rev1``, ``views/fast`` and ``views/fast_recovery``; a checkout of commit ``5907234``
+rebuilds their large views.
 
 ``make handoff-test`` reads the abstract and the timing models into OpenROAD as a chip
 would, builds a top with two blocks and a register on every port, and times it at SS,
@@ -88,10 +91,10 @@ The block's supply pins are its M7 straps, 0.544 um wide and 3.6 um apart for ea
 (68 of ``VDD`` and 68 of ``VSS``), running the full height of the core. The chip's grid
 must land on them from M8 with one ``VDD`` and one ``VSS`` stripe every 40 um, 20 um
 apart, crossing every strap. Any offset of those stripes is allowed: the static drop was
-computed with the rows shifted across their pitch, and the worst was 2.87% on ``VDD``
-(rows at 4, 44, 84 and 124 um above the block's bottom edge) and 2.58% on ``VSS``, both at
-a pixel RAM in the north-west corner (run 08). The sign-off uses the worst offset, where it
-found 2.87% (20.1 mV) on ``VDD`` again (run 09). A chip
+computed with the rows shifted across their pitch, at nine offsets, and the worst was 2.87%
+(20.1 mV) on ``VDD`` (rows at 4, 44, 84 and 124 um above the block's bottom edge) and 2.58% on
+``VSS``, both at a pixel RAM in the north-west corner (run 22). The sign-off uses the worst
+offset. A chip
 grid with a wider pitch than 40 um needs the drop computed again with
 ``make ir-offsets``.
 
@@ -114,7 +117,7 @@ The drop analysis adds these macro powers to the standard cells' power on the wo
      - 2.0 mW
 
 Power at TT (0.7 V, 25 C), with the activity of the bench's ``workload`` run on the final
-netlist (run 09):
+netlist (run 22):
 
 .. list-table::
    :header-rows: 1
@@ -122,15 +125,15 @@ netlist (run 09):
    * - Figure
      - Value
    * - Total on the workload
-     - 77.91 mW
+     - 77.12 mW
    * - Of which the RAMs, at the powers above
      - 52.61 mW
    * - Of which the clock network
-     - 4.86 mW
+     - 4.47 mW
    * - Leakage
-     - 1.05 mW, of which 15.4 uW in standard cells
+     - 1.05 mW, of which 21.5 uW in standard cells
    * - Standard cells, idle against workload (``make idle-power``)
-     - 2.025 mW against 32.274 mW (6.3%)
+     - 1.931 mW against 32.724 mW (5.9%)
 
 In the idle measurement every port is held for 2,000 cycles after the last result, and the
 clock gates stop every event-loaded register group, so the idle figure is mostly the free
@@ -144,15 +147,18 @@ is no asynchronous input. ``rst_n`` must be synchronous to ``clk``, and the bloc
 budget assumes that it arrives 200 ps after the clock edge at the pin. While ``rst_n`` is
 low, and in the first two cycles with it high, every ready output and ``res_valid`` are low.
 
-The block's clock tree reaches its registers 229.6 ps after the pin at SS (169.4 ps at TT,
-136.5 ps at FF, mean register arrival), with 23.4 ps of skew between registers and 16.3 ps
-between the registers on port paths (run 09). The RAMs are clocked about 40 ps ahead of the
-registers on purpose. The timing models state the mean arrival from the clock pin at zero
-input slew (205 ps at SS, 154 ps at TT, 126 ps at FF), rising with the slew at the pin.
-Balance the chip's tree to the models' latency at the slew that your tree delivers. The
-block leaves +9.2 ps of hold at FF and +19.5 ps of setup at SS on its own (run 09); flat
-timing at the chip typically costs a block 4 to 6 ps of hold, so check hold on the flat
-netlist if your tree is balanced only coarsely.
+The block's clock tree reaches its registers 225.5 ps after the pin at SS (166.6 ps at TT,
+134.5 ps at FF, mean register arrival), with 26.7 ps of skew between registers and 15.8 ps
+between the registers on port paths (run 22). The RAMs hang on the tree's leaf nets and are
+clocked ahead of the registers on purpose. The tree's root buffer stands within 45 um of the
+clock pin, so your tree's last stage sees that wire. The timing models state the mean arrival
+from the clock pin at zero input slew (200 ps at SS, 151 ps at TT, 124 ps at FF), rising with
+the slew at the pin, and agree with the block's own timing within 3.7 ps at the slew that its
+sign-off saw. Balance the chip's tree to the models' latency at the slew that your tree
+delivers; a tree balanced to release 1.0 needs no change (`In place of release 1.0`_). The
+block leaves +8.8 ps of hold at FF and +21.6 ps of setup at SS on its own (run 22); flat timing
+at the chip typically costs a block 4 to 6 ps of hold, so check hold on the flat netlist if
+your tree is balanced only coarsely.
 
 Port budgets
 ------------
@@ -208,19 +214,21 @@ complement of the data that went in.
    * - Chains
      - Flops
      - Data at ``scan_out``
-   * - 0 to 4
-     - 1,436
+   * - 0 to 6
+     - 1,468
      - as shifted in
-   * - 5 to 7
-     - 1,435
+   * - 7
+     - 1,467
      - inverted
 
 ``views/currant_msu_scan.json`` gives the order of the flops in each chain. Hold
 ``scan_en`` low in function mode. In shift it is timed as a data input against the shift
 clock, with 2 ns outside the block either side of the edge, so raise it before the first
-shift edge and drop it before the capture edge within that budget. Its tree reaches every SE pin 172 to 429 ps
-after the port at SS (105 to 243 ps at FF), with +7,421 ps of setup and +62 ps of hold
-slack at the worst corners (run 08, the flow's final shift report).
+shift edge and drop it before the capture edge within that budget. On release 1.0's layout
+its tree reached every SE pin 172 to 429 ps after the port at SS (105 to 243 ps at FF), with
++7,421 ps of setup and +62 ps of hold slack at the worst corners (run 08, the flow's final
+shift report); on this layout the sign-off meets ``shift`` with +5,673.5 ps of setup at SS
+and +8.8 ps of hold at FF over all its paths (run 22).
 
 Spare cells
 -----------
@@ -234,8 +242,43 @@ every output is open. The instances are named ``spare_cCC_rRR_CELL_N`` after the
 column and row on the grid. The layout picture in the README marks them. A spare flop
 that is put to use is on no scan chain.
 
+In place of release 1.0
+-----------------------
+
+The block has release 1.0's outline, ports, signal pin positions and pin order, so it takes
+release 1.0's place in the chip's floorplan and routing. What changes for the chip against
+release 1.0 (run 22):
+
+- The behaviour at the ports. The neighbor loop stays within 8 cycles in every case of the
+  interface, and a waiting block starts however far the record runs on, also while its
+  command waits in the input stage of ``cmd``. Blocks can start a few cycles earlier, so a
+  stream's cycles differ from release 1.0's, and every result record carries 1 in the
+  revision field (release 1.0: 0).
+- The timing models. Use ``views``; release 1.0's are in ``views/release_1_0``. Every item of
+  the hand-off test passes, alone and in a top balanced to release 1.0, where the mean
+  register arrival is within -4.9, -3.2 and -2.3 ps of release 1.0's at SS, TT and FF, so a
+  tree balanced to release 1.0 needs no change.
+- Power. 77.12 mW at TT on the workload (release 1.0: 77.91 mW), 1.05 mW of it leakage, and
+  idle power 5.9% of the workload's. The neighbor unit's 256 added above flops sit behind its
+  clock gate; its three record flags run on the free clock.
+- Scan. The chains hold 1,467 to 1,468 flops (release 1.0: 1,435 to 1,436).
+
+What does not change: the outline, the signal pins and their order, the M7 supply straps every
+3.6 um, the feed from the chip's M8 rows, the clock period, the port budgets, the SDCs' modes
+and the scan chains' count.
+
+Layouts of releases 1.0 to 1.3
+------------------------------
+
+Release 1.0, revision 1 (release 1.1), the fast grade (release 1.2) and the recovered fast
+grade (release 1.3) carry the release RTL, with the neighbor loop and record faults that the
+release notes list among release 1.0's known limits. Their views stay in ``views/release_1_0``,
+``views/rev1``, ``views/fast`` and ``views/fast_recovery``, and a checkout of commit
+``5907234`` rebuilds their layouts. The sections below give how each differs from release 1.0
+at the chip.
+
 Revision 1
-----------
+~~~~~~~~~~
 
 Revision 1 differs from release 1.0 in one field at the ports: bits 27:24 of a result
 record's first beat carry the unit's revision, 1 here and 0 in release 1.0. Every other bit,
@@ -262,7 +305,7 @@ NAND2x1 of ``spare_c11_r02``. The other 1,051 spare cells stay as delivered, tie
 every cluster still has its DFFHQNx1.
 
 Fast grade
-----------
+~~~~~~~~~~
 
 The fast grade is revision 1 laid out again to run at 833 ps (1.2 GHz). It has release 1.0's
 outline, ports, signal pin positions and pin order, so it takes release 1.0's place in the
@@ -287,12 +330,12 @@ that you see.
   chip's M8 rows land on them as before. The abstract's size and its 349 signal pins are
   release 1.0's; its supply pins and obstructions differ, so the whole LEF differs.
 - Power. The standard cells switch a fifth more often, and the grade keeps 8% of its cells in
-  SLVT and 22% in LVT, so it draws more current and leaks more than release 1.0 (the README
+  SLVT and 22% in LVT, so it draws more current and leaks more than release 1.0 (run 15
   gives the figures). The grid that the chip's M8 must feed is the same 40 um pitch.
 - The ports, packets, reset behaviour and revision field are revision 1's.
 
 Recovered fast grade
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The recovered grade is the fast grade with the threshold voltage of standard cells swapped back
 where timing allows (run 18). It is part of release 1.3, signed off with the other three
@@ -315,34 +358,6 @@ What does not change: the outline, the ports, the signal pins, their order and t
 metal obstructions (the LEF differs only in its implant obstructions); the supply pins; the
 clock tree, whose mean register arrival stays within -6.2, -1.4 and +2.3 ps of release 1.0's at
 SS, TT and FF; the SDCs and the scan description, which are the grade's byte for byte.
-
-Mended layout
--------------
-
-The mended layout is revision 1's RTL with the neighbor unit's mend, laid out again at 1.0 GHz
-with release 1.0's settings on release 1.0's outline, ports, signal pin positions and pin order,
-so it takes release 1.0's place in the chip's floorplan and routing (run 21). Its views are in
-``views/mend``, with the netlist and SPEF in ``build/mend/views``. It is signed off in its own
-configuration and is not yet part of a release.
-
-What changes for the chip against release 1.0:
-
-- The behaviour at the ports. The neighbor loop stays within 8 cycles in every case of the
-  interface, and a waiting block starts however far the record runs on, also while its
-  command waits in the input stage of ``cmd``. Blocks can start a few
-  cycles earlier, so a stream's cycles differ from revision 1's, while every result record
-  equals revision 1's, with 1 in the revision field.
-- The timing models. Use ``views/mend``. Every item of the hand-off test passes, alone and in
-  a top balanced to release 1.0, where the mean register arrival is within -4.9, -3.2 and
-  -2.3 ps of release 1.0's at SS, TT and FF, so a tree balanced to release 1.0 needs no
-  change.
-- Power. 77.12 mW at TT on the workload (release 1.0: 77.91 mW), 1.05 mW of it leakage, and
-  idle power 5.9% of the workload's. The 256 added above flops of the neighbor unit sit behind
-  its clock gate; its three record flags run on the free clock.
-
-What does not change: the outline, the signal pins and their order, the M7 supply straps every
-3.6 um, the feed from the chip's M8 rows, the clock period, the port budgets, the SDCs' modes
-and the scan chains' count.
 
 Modes and constraints
 ---------------------

@@ -303,7 +303,7 @@ Result record
      - ``best_wedge``, 0 to 15
    * - 0
      - 27:24
-     - ``revision`` of the unit: 0 in release 1.0, 1 in revision 1
+     - ``revision`` of the unit: 1
    * - 0
      - 63:60
      - type 9
@@ -317,12 +317,12 @@ Result record
 All other bits are 0. Records leave in the order of the block commands.
 
 The ``revision`` field lets the mode-decision unit and the encoder firmware tell the
-revisions of the unit apart. In release 1.0 bits 27:24 are reserved and always 0. Revision
-1, a metal-only change of release 1.0, sends 1 there in every record. Nothing else at the
-ports differs between the two: every other bit, every handshake and every cycle are the same.
-The fast grades and the mended layout send 1 as well. The mended layout's records are
-revision 1's, but its blocks can start a few cycles earlier, it meets the neighbor loop
-below, and a block that waits starts however far the record runs on, so its cycles differ.
+revisions of the unit apart. The unit sends 1 there in every record. Release 1.0's layout
+sends 0, and the layouts of releases 1.1 to 1.3 (revision 1 and the fast grades) send 1 as
+well. For a stream that those layouts complete, each record equals theirs, but for the field
+in release 1.0's, while the cycles differ: the unit's blocks can start a few cycles earlier, it
+meets the neighbor loop below, and a block that waits starts however far the record runs on
+(the release notes list the older layouts' limits).
 
 Block processing
 ----------------

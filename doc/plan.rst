@@ -175,14 +175,18 @@ so macros are placed R0 or MY only, and no macro faces another macro's pins.
 Every mask word feeds all 32 blend multipliers, and the mask RAMs cannot stand
 beside all of them, so the mask path has a register at the RAM pins and a
 second at the lane array. The macro clock pins are taken off the macro tree and
-hung on the register tree, so that the macros' 50 ps hold is met with few
-buffers.
+hung on the register tree's leaf nets, so that the macros' 50 ps hold is met with few
+buffers. The tree's root buffer stands within 45 um of the clock pin, so that the
+registers' clock insertion stays within 10 ps of release 1.0's.
 
-The core is sized from the synthesized netlist. Standard cells, taps and macros
-over the core area give 54%, as OpenROAD counts utilization, and the sizing
-adds each flop's growth to SDFH (0.073 um2), because the scan swap follows the
-floorplan. The macros total 11,230 um2 (three 33.25 x 84.0, one 16.72 x 84.0
-and four 16.72 x 21.6).
+The outline and the signal pins are release 1.0's, so that the block takes release
+1.0's place in the chip: the floorplan keeps 598 rows and places each pin from
+``flow/release_1_0_pins.def``. Release 1.0's floorplan sized that core from its
+synthesized netlist: standard cells, taps and macros over the core area gave 54%,
+as OpenROAD counts utilization, with each flop's growth to SDFH (0.073 um2) added,
+because the scan swap follows the floorplan. The present netlist fills the same core
+to 56.7% after routing (run 22). The macros total 11,230 um2 (three 33.25 x 84.0,
+one 16.72 x 84.0 and four 16.72 x 21.6).
 
 Power grid
 ----------
@@ -221,7 +225,9 @@ Figures that rest on the fakeram views, which are typical-only, are estimates.
 Fast grade
 ----------
 
-The fast grade is revision 1 hardened again at 833 ps (1.2 GHz) as a drop-in for release 1.0.
+The fast grade, part of releases 1.2 and 1.3, is revision 1 of the release RTL hardened again at
+833 ps (1.2 GHz) as a drop-in for release 1.0. Its files run at commit ``5907234``, and this
+section records its plan.
 It keeps release 1.0's outline (248.670 x 165.780 um), ports, pin positions and pin order, which
 the floorplan reads from release 1.0's final DEF, and its RAM positions. The port budgets stay
 the same in picoseconds, because the neighbors' timing does not follow this block's clock, so
@@ -311,8 +317,8 @@ six offsets of the chip's rows (runs 14 and 15).
 Leakage recovery of the fast grade
 ----------------------------------
 
-The recovered grade is release 1.2's fast grade with the threshold voltage of standard cells
-swapped back where timing allows. Every cell keeps its function, drive, footprint and place, and
+The recovered grade, part of release 1.3, is release 1.2's fast grade with the threshold voltage
+of standard cells swapped back where timing allows. Its files run at commit ``5907234``. Every cell keeps its function, drive, footprint and place, and
 every wire stays, so a part with it needs new Vt implant masks only (97/0 for SLVT and 98/0 for
 LVT in the kit's GDS). ``make fast-recovery`` checks that the start is release 1.2's grade DEF
 and writes the recovered layout into ``build/fast_recovery/``. Its settings are in

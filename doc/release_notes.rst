@@ -1,15 +1,14 @@
 Currant-MSU release notes
 =========================
 
-Mended layout
--------------
+The design after release 1.3 (not released)
+-------------------------------------------
 
-The mended layout carries the mend of the neighbor unit that releases 1.0 to 1.3 lack. It is
-revision 1's RTL with ``eco/neighbor_mend.patch`` applied, laid out again at 1.0 GHz with
-release 1.0's settings on release 1.0's outline, ports, signal pin positions and pin order, so
-that it drops into the chip in place of release 1.0. ``make mend`` writes it into
-``build/mend``, and ``signoff/currant_msu_mend.toml`` signs it off with the same locked limits
-(run 21 in ``runs/``). It is not yet part of a release.
+The design's RTL is now revision 1's with the neighbor unit's mend, frozen at commit
+``59d6ff6``. ``make gds`` lays it out at 1.0 GHz with release 1.0's flow on release 1.0's
+outline, ports, signal pin positions and pin order, so that it drops into the chip in place of
+release 1.0, and ``signoff/currant_msu.toml`` signs it off with the same locked limits and
+nothing pending (run 22 in ``runs/``, commit ``8a9e229``). It is not yet part of a release.
 
 It contains:
 
@@ -19,23 +18,23 @@ It contains:
   has reached a block's awaited writeback is held from the edge at which ``cmd`` takes the
   block's command, through the input stage of ``cmd`` and the block's slot, so a waiting
   block starts however far the record runs on;
-- the layout, made by ``make mend`` from the patched copy of the sources in
-  ``build/mend/src``;
-- its hand-off views in ``views/mend`` and ``build/mend/views``, made as release 1.0's;
-- its sign-off configuration, ``signoff/currant_msu_mend.toml``.
+- revision 1's result records, with 1 in the revision field;
+- the layout in ``build/flow``, with the RAM clocks on the tree's leaf nets and the clock
+  root within 45 um of the clock pin;
+- its hand-off views in ``views`` and ``build/flow/views``.
 
-What changes for the chip, where the mended layout takes release 1.0's place (the
-integration notes give the details):
+What changes for the chip, where the layout takes release 1.0's place (the integration notes
+give the details):
 
 - The neighbor loop and the start of a waiting block, as above. Blocks can start a few cycles
   earlier than on revision 1, so the sustained figures are 652 and 172 cycles instead of 655
-  and 174. The result records are revision 1's, with 1 in the revision field, so the field
-  does not tell the mended layout from revision 1.
-- The timing models. Use ``views/mend``; the arcs differ from release 1.0's.
+  and 174. The records are revision 1's, so the field does not tell this layout from
+  revision 1.
+- The timing models. Use ``views``; the arcs differ from release 1.0's, whose models are now
+  in ``views/release_1_0``.
 
 What does not change: the outline, the signal pins and their order, the supply straps, the
-clock period and the port budgets.
-
+clock period, the port budgets and the clock insertion (within 4.9 ps of release 1.0's).
 
 Release 1.3
 -----------
@@ -201,11 +200,11 @@ Known limits of release 1.0
   handover at that block's last row, so a 32x32 block behind two back-to-back 8x8 writebacks
   takes 10 cycles and a 16x16 or 32x32 block whose 8x8 writeback lands at the handover takes 11
   or 12. The workload's loop figure measures these cases, so the testbench's workload run fails
-  on these layouts (the RTL's assertion stops it). The mended layout meets 8.
+  on these layouts (the RTL's assertion stops it). The design's present RTL meets 8.
 - On the same layouts a block that waits for writeback ``n`` never starts once 128 or more
   writebacks complete after ``n`` before it starts, because the record is compared with its
   ``wait_seq`` modulo 256 in every cycle. The unit then hangs. The testbench's ``wb_sweep`` run
-  shows it. The mended layout holds whether the record has reached ``n``.
+  shows it. The design's present RTL holds whether the record has reached ``n``.
 - The kit gives the fakeram macros a typical timing view only. Every path through a RAM
   is timed on that view with a 10% derate, so its slack is an estimate.
 - The drop of 2.87% (limit 3%) assumes the chip's M8 stripes every 40 um, one ``VDD``
@@ -224,17 +223,21 @@ Known limits of release 1.0
 Rebuilding
 ----------
 
-Clone the repository at the release's tag, make ``build/`` a link to a roomy folder, and
-run::
+Clone the repository at the release's tag (release 1.0 at commit ``9d77efb``), make ``build/``
+a link to a roomy folder, and run::
 
     make signoff THREADS=4 SIGNOFF_ARGS=--release
 
-At the head of the repository the testbench's cases include the neighbor loop and record
-cases above, so the sign-off of the release 1.0 to 1.3 layouts there fails at the bench and
-at the checks that need it to pass, as ``signoff/pending`` lists, while the mended layout
-passes. The flow is deterministic at a fixed thread count. The DEF of each layout comes out byte for
+The flow is deterministic at a fixed thread count. The DEF of each layout comes out byte for
 byte with the sha256 of the release records, and since release 1.1 so does the GDS, which is
 written without time stamps. Run 09's GDS hash was taken with the dates in, so no rebuild
 gives it; run 11 gives release 1.0's reproducible GDS hash. ``make ir-offsets`` repeats the
 drop at the six feed offsets (about 30 minutes), and ``make handoff-test`` repeats the test
-of both revisions' committed views in under two minutes.
+of the committed views in under two minutes.
+
+Commit ``5907234`` is the last whose RTL is release 1.0's. Its ``make signoff`` rebuilds all
+four layouts of releases 1.0 to 1.3 to their released DEF. Its testbench has the neighbor loop
+and record cases of release 1.0's known limits, so their sign-off there fails at the bench and
+at the checks that need it to pass, as that commit's ``signoff/pending`` lists. Later commits build
+the design's present RTL only, and keep the scripts and patches of the older layouts outside
+the build (the README lists them).

@@ -207,14 +207,23 @@ DRC counts the router checker's markers on the final layout.
      - 0
      - 10,963
 
-``signoff.csv`` holds the main figures of the five layouts, written by the sign-off command with
-``--record``: release 1.0's rows (``currant_msu``) in run 09, revision 1's
-(``currant_msu-eco``) in run 10, the fast grade's (``currant_msu-fast``) in run 15, the recovered grade's
-(``currant_msu-fast-recovery``) in run 18 and the mended layout's (``currant_msu-mend``) in run 21. Later runs
-are compared with it. Rows 12 and 13 give the flow's own figures at 833 ps, which read the
+   * - `22_design_rtl <22_design_rtl.rst>`_
+     - the mended RTL as the design's RTL: ``make gds`` rebuilt run 21's layout byte for byte, SIGNOFF PASS in the design's own configuration
+     - +21.6
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 10,963
+
+``signoff.csv`` holds the main figures written by the sign-off command with ``--record``: the
+design's rows (``currant_msu``) in run 22, revision 1's (``currant_msu-eco``) in run 10, the fast
+grade's (``currant_msu-fast``) in run 15 and the recovered grade's (``currant_msu-fast-recovery``)
+in run 18. The last three configurations run at commit ``5907234``, where the ``currant_msu``
+rows are release 1.0's of run 09. Later runs are compared with it. Rows 12 and 13 give the flow's own figures at 833 ps, which read the
 reset's port paths about 34 ps worse than the sign-off. The area of rows 12 to 14 is summed over
 the final netlist's cells from their LEF sizes, taps and spare cells in, fill and decap out;
-counted so, release 1.0 has 10,786 um2. Rows 15, 20 and 21 give the sign-off's ``cell_area_um2``
+counted so, release 1.0 has 10,786 um2. Rows 15, 20, 21 and 22 give the sign-off's ``cell_area_um2``
 instead, which read 11,211 um2 for run 14's layout.
 
 Run a placement yourself with ``make place``. The timing summary is printed at
