@@ -8,7 +8,9 @@ The design's RTL is now revision 1's with the neighbor unit's mend, frozen at co
 ``59d6ff6``. ``make gds`` lays it out at 1.0 GHz with release 1.0's flow on release 1.0's
 outline, ports, signal pin positions and pin order, so that it drops into the chip in place of
 release 1.0, and ``signoff/currant_msu.toml`` signs it off with the same locked limits and
-nothing pending (run 22 in ``runs/``, commit ``8a9e229``). It is not yet part of a release.
+nothing pending (run 22 in ``runs/``, commit ``8a9e229``). A clean checkout of commit
+``6f12a66`` rebuilt the same layout and passed the sign-off under ``--release`` (run 22). It is
+not yet named as a release.
 
 It contains:
 

@@ -31,6 +31,12 @@ The layout is run 21's, byte for byte:
      - ``69a8845b472dc9e67878921415044352c02c04e5b65b58a5412e5919d5ca80a2``
    * - ``build/flow/6_final.gds``
      - ``6c16ec2c70eff90d97023569547cc32526fe8d913e9da1cf75f123a8df53e57f``
+   * - ``build/flow/views/currant_msu.v``
+     - ``034c105f2a6270e04ecbf487d9e375918a0f76891b6eb3087b763baa0b285c30``
+   * - ``build/flow/views/currant_msu_slow.spef``
+     - ``68a8e43b536652dc533d1db95bd17398d5e5d861066259d91485734ea6f37f78``
+   * - ``build/flow/views/currant_msu_fast.spef``
+     - ``2868aa6a02b62870ddd0097055ec41831da21c5a397236fe7e55c9e4ad95ef57``
 
 Every view that ``make views`` built equals the one committed from run 21, now in ``views/``.
 Release 1.0's views moved to ``views/release_1_0``.
@@ -249,5 +255,29 @@ final DEF with its released sha256 on this machine. Later commits no longer buil
 revision 1, the fast grade or the recovered grade; their scripts stay in the tree for that
 commit. Their sign-off was not run in this run.
 
-What was not run: the scratch bench of run 20's directed sweeps (it was not committed), and
-the sign-off under ``--release``.
+Release bars
+------------
+
+A clean checkout of commit ``6f12a66`` (the later commits change documents only), with an
+empty build folder, then ran::
+
+    make signoff THREADS=4 SIGNOFF_ARGS=--release
+
+It rebuilt the layout from synthesis with the same DEF, GDS, netlist and SPEF sha256 as above,
+the views equal to the committed ones, and the project's own checks, which passed, with the
+hand-off test at 159 of 159 and 162 of 162 items. The sign-off gave::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  frozen       4 of 4 items passed, 212 s
+    PASS  faults       9 of 9 items passed, 497 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS currant_msu: 32 passed; not applicable: antenna, levels
+
+with every other check as in the ``--record`` run above and nothing pending. The two faults
+that are planted only at a release (scan chain cut, clock gates open) were caught, and every
+recorded figure agreed with ``runs/signoff.csv``.
+
+``bash .ci/run`` in another clean checkout of ``6f12a66``, with an empty ``HOME``, passed in
+6.5 minutes.
+
+What was not run: the scratch bench of run 20's directed sweeps (it was not committed).

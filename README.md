@@ -40,7 +40,10 @@ pin positions and pin order (`flow/release_1_0_pins.def`), so that the block tak
 1.0's place in the chip without a change to the chip's floorplan or routing.
 `signoff/currant_msu.toml` signs it off with the specification's locked limits, and
 `signoff/pending` is empty. The layout is run 21's, byte for byte (DEF sha256 `69a8845b...`,
-GDS `6c16ec2c...`). It is not yet part of a release.
+GDS `6c16ec2c...`). In a clean checkout of commit `6f12a66`, `make signoff THREADS=4
+SIGNOFF_ARGS=--release` rebuilt it with the same sha256, and the sign-off under the release
+bars gave SIGNOFF PASS (32 passed, 2 not applicable) with nothing open (run 22). It is not yet
+named as a release.
 
 ### Targets and results
 
@@ -202,8 +205,9 @@ Closed:
 
 Open:
 
-- The design's layout is not part of a release, and its records carry 1 in the revision field,
-  as revision 1's and the fast grades' do, so firmware cannot tell them apart by the field.
+- The design's layout, signed off under the release bars, is not yet named as a release, and
+  its records carry 1 in the revision field, as revision 1's and the fast grades' do, so
+  firmware cannot tell them apart by the field.
 - The workload's loop figure has no block whose awaited writeback is the first after a reset.
   That case was measured only by a scratch bench in run 20 (8 cycles on that run's RTL), which
   was not committed and was not run on the present RTL.
