@@ -15,7 +15,7 @@ layout off. The run, at commit ``8a9e229``::
     make signoff THREADS=4 SIGNOFF_ARGS=--record
     make ir-offsets THREADS=4
     make ir-offsets THREADS=4 IR_OFFSETS=0,4,8,16,24,32 IR_JOBS=6 IR_DIR=build/ir_offsets_six
-    make mutant-hazard mutant-proof-pair THREADS=4
+    make mutant-hazard mutant-proof-pair mutant-proof THREADS=4
 
 Layout
 ------
@@ -67,7 +67,9 @@ byte from the model, which now sends 1.
 the control fails at step 37. ``make mutant-proof-pair``, with the wrapper now also wiring the
 neighbor's inputs from the input stage of ``cmd``, fails as it must: the mutant is found
 different at ``left[11]`` after 19 s and the control at ``left[101]`` after 20 s. That
-counterexample was not read.
+counterexample was not read. ``make mutant-proof`` on the whole unit ends undecided, as on the
+release RTL: the equivalence checker's search for a register relation gave up after 1,231 s
+(exit 2).
 
 Sign-off
 --------

@@ -210,7 +210,10 @@ Open:
   firmware cannot tell them apart by the field.
 - The workload's loop figure has no block whose awaited writeback is the first after a reset.
   That case was measured only by a scratch bench in run 20 (8 cycles on that run's RTL), which
-  was not committed and was not run on the present RTL.
+  was not committed and was not run on the present RTL. The generated cases cannot hold it as
+  they stand: the model needs every neighbor that a block reads to be written within the same
+  case, so a 32x32 block whose awaited 8x8 writeback is the first of its case would read words
+  that nothing wrote.
 - The sign-off `rtl` check leaves about 1,280 lane registers (`u_lane*.blend_q`) to
   20,000 random cycles instead of a proof, as its own note says.
 - The IR margin is 0.13 points at the worst feed offset, for the assumed chip grid
